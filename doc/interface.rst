@@ -45,8 +45,8 @@ North       ``axi_rready``   in     1       aclk   Read data ready
 North       ``axi_rdata``    out    32      aclk   Read data
 North       ``axi_rresp``    out    2       aclk   OKAY (0) or SLVERR (2)
 South       ``scan_en``      in     1       both   Scan shift enable
-South       ``scan_in``      in     16     both   Scan chain inputs
-South       ``scan_out``     out    16     both   Scan chain outputs, tied low in the RTL
+South       ``scan_in``      in     16      both   Scan chain inputs
+South       ``scan_out``     out    16      both   Scan chain outputs, tied low in the RTL
 ==========  ===============  =====  ======  =====  ===============================================
 
 Every output comes straight from a flip-flop. No path runs from an AXI4-Lite
@@ -128,7 +128,8 @@ CTRL, CLIP           Unchanged.
 ------------------------------
 
 Let E' be the first ``aclk`` edge at which ``aresetn`` is 0 and X' the first
-later edge at which it is 1 again.
+later edge at which it is 1 again. The behaviour at each port is given in the
+following table.
 
 ===================  ================================================================
 Port                 Behaviour

@@ -17,17 +17,17 @@ two a cycle. The block is one flat level, ``ifec``, on ASAP7 at 830 MHz.
 
 The main figures are given in the following table.
 
-===================================  ===============================================
-Item                                 Value
-===================================  ===============================================
-Core clock ``clk``                   830 MHz, period 1.2048 ns
-Register clock ``aclk``              415 MHz, period 2.4096 ns, ``clk`` divided by 2
-ACS units a direction, ``ACS_UNITS`` 32 (64 allowed)
-Codeword period                      62 cycles at 32 units, 31 at 64
-Latency, pair 30 to first output     71 cycles at most (section 5.4)
-Memories                             four ``fakeram7_64x256`` (64 words of 256 bits)
-Sign-off corners                     SS 0.63 V 100 C, FF, TT 25 C for leakage
-===================================  ===============================================
+======================================  ===============================================
+Item                                    Value
+======================================  ===============================================
+Core clock ``clk``                      830 MHz, period 1.2048 ns
+Register clock ``aclk``                 415 MHz, period 2.4096 ns, ``clk`` divided by 2
+ACS units a direction, ``ACS_UNITS``    32 (64 allowed)
+Codeword period                         62 cycles at 32 units, 31 at 64
+Latency, pair 30 to first output        71 cycles at most (section 5.4)
+Memories                                four ``fakeram7_64x256`` (64 words of 256 bits)
+Sign-off corners                        SS 0.63 V 100 C, FF, TT 25 C for leakage
+======================================  ===============================================
 
 2 Code
 ======
@@ -130,6 +130,8 @@ boundaries 3 to 30 are all valid, so the combine needs no forward flags.
 3 Units
 =======
 
+The modules are listed in the following table.
+
 ===========================  ===============================================================
 Module                       Function
 ===========================  ===============================================================
@@ -223,12 +225,35 @@ metrics of boundary k, read from the bank in time for its add stage, and
 produces the LLRs of bits 2k and 2k+1 five stages later. Sections arrive in
 the order 30 down to 3. The output buffer stores them in one of two slots and
 sends the codeword's 28 pairs in order, information bits 0 and 1 first, in 28
-consecutive cycles from the cycle after section 3 leaves the combine.
+consecutive cycles. The first pair is launched two edges after section 3
+leaves the combine.
 
-5.4 Latency budget
-------------------
+5.4 Schedule and latency
+------------------------
 
-The budget at 32 units, counted in edges from t = p(30), is given in the
+The edge of every step is given in the following table, for pair k taken at
+edge p(k) and pair 30 at edge t = p(30). At 32 units the low half of a
+section is held at the first of its two edges, and all 64 metrics update at
+the second.
+
+===================================================  =============  =============
+Step                                                 32 units       64 units
+===================================================  =============  =============
+Forward branch metrics of pair k registered          p(k)+1         p(k)+1
+Forward low half of section k held                   p(k)+2         none
+Forward update of section k (boundary k+1)           p(k)+3         p(k)+2
+Word k+1 of the bank written (k = 2 to 29)           p(k)+4         p(k)+3
+Backward branch metrics of pair 30 registered        t+1            t+1
+Pair k replayed into the branch metrics (k <= 29)    t+1+2(30-k)    t+1+(30-k)
+Backward low half of section k held                  t+2+2(30-k)    none
+Backward update of section k (boundary k)            t+3+2(30-k)    t+2+(30-k)
+LLRs of section k leave the combine                  t+8+2(30-k)    t+7+(30-k)
+LLRs of section k written to the output buffer       t+9+2(30-k)    t+8+(30-k)
+``out_valid`` high for output pair p                 after t+64+p   after t+36+p
+Output pair p taken by the receiver                  t+65+p         t+37+p
+===================================================  =============  =============
+
+The latency budget at 32 units, counted in edges from t, is given in the
 following table.
 
 =============================================  ======  =======
@@ -241,32 +266,69 @@ Combine pipeline                               5       t+62
 Output buffer and output register              2       t+64
 =============================================  ======  =======
 
-The first ``out_valid`` of the codeword is therefore high after edge t+64 and
-is taken by the receiver at edge t+65. The latency, counted from the edge
-that takes pair 30 to the edge that takes the first output pair, is 65
-cycles against the limit of 71. At 64 units it is 37 cycles.
+At 64 units a pair may arrive every cycle and a section takes one cycle, which
+gives the budget in the following table.
+
+=============================================  ======  =======
+Step                                           Cycles  Ends at
+=============================================  ======  =======
+Branch metrics of pair 30                      1       t+1
+Backward sections 30 to 4                      27      t+28
+Backward section 3                             1       t+29
+Combine pipeline                               5       t+34
+Output buffer and output register              2       t+36
+=============================================  ======  =======
+
+The first ``out_valid`` of the codeword is therefore high after edge t+64
+(t+36 at 64 units) and is taken by the receiver at edge t+65 (t+37). The
+latency, counted from the edge that takes pair 30 to the edge that takes the
+first output pair, is 65 cycles at 32 units and 37 cycles at 64 units,
+against the limit of 71.
 
 5.5 Bank and slot reuse
 -----------------------
 
 A codeword takes an input slot and a metric bank when its start is taken.
 The next codeword takes the other slot and bank only if the previous one
-received all 31 pairs, otherwise it reuses the dropped one's. So a bank or
-slot is taken again only by the codeword after next among completed ones.
+received all 31 pairs, otherwise it reuses the dropped one's. The slot and
+bank of a complete codeword n are therefore taken again only by a codeword
+that starts after codeword n+1 is complete. By section 5.2, t(n+1) is at least
+t(n)+62 (t(n)+31 at 64 units), and the next start follows at least 2 edges
+later (1 at 64 units).
 
-Codeword n reads word k of its bank in backward section k, the last read
-(word 3) at about t(n)+56. Codeword n+2 first writes its bank (word 3) at
-p(2)+4 of its own, and its start is at least 2 + 60 cycles after t(n) plus a
-further 62, so at about t(n)+128 or later: the margin is over 70 cycles. Its
-slot is first written at its start, and codeword n's last replay (pair 3)
-is read at about t(n)+54, before t(n)+64, the earliest start of codeword n+2.
-At 64 units the same steps hold at half the cycle counts. The testbench
-asserts that no SRAM is read and written in one cycle, that the latency
-never exceeds 71 and that the backward array is idle at least 6 cycles a
-codeword.
+Within a codeword, the last forward write (word 30) lands at edge t+2 when
+the pairs come at the closest spacing, at both sizes. No read of the bank may
+come before edge t+3. The forward metrics of section 3 are read before its
+LLRs leave the combine, so every read of codeword n lies between t(n)+3 and
+t(n)+61 (t(n)+33 at 64 units). The proof of reuse then reads as given in the
+following table, with t = t(n).
 
-The output buffer needs two slots because codeword n sends from t(n)+64 to
-t(n)+92 while codeword n+1 already writes from t(n)+62+8.
+======================================================  ==============  ==============
+Step                                                    32 units        64 units
+======================================================  ==============  ==============
+Last forward write of codeword n (word 30)              t+2 or earlier  t+2 or earlier
+Bank reads of codeword n                                t+3 to t+61     t+3 to t+33
+Last replay from the input slot (pair 3)                t+55            t+28
+Earliest start of the next codeword in that slot        t+64            t+32
+Its first write of the bank (word 3)                    t+72 or later   t+37 or later
+Margin between last bank read and next write            11 edges        4 edges
+Margin between last replay and next slot write          9 edges         4 edges
+======================================================  ==============  ==============
+
+While codeword n reads its bank, codeword n+1 writes the other bank, so no
+SRAM is read and written in one cycle.
+
+The output buffer has two slots, taken by alternate decoded codewords.
+Codeword n reads its slot up to edge t(n)+91 (t(n)+63 at 64 units), while
+codeword n+1 writes its first LLRs at t(n+1)+9, at t(n)+71 or later (t(n+1)+8,
+at t(n)+39 or later), so one slot would not be enough. Codeword n+2 writes
+its first LLRs at t(n)+133 or later (t(n)+70), which leaves 42 edges (7 at 64
+units).
+
+The testbench asserts that no SRAM is read and written in one cycle, that no
+bank or slot is written before its last read, that the latency never exceeds
+71 and that the backward array is idle at least 6 cycles a codeword (3 at 64
+units).
 
 6 Registers
 ===========
@@ -325,3 +387,289 @@ Every flip-flop is a scan flip-flop on one of 16 chains, one of them for
 ``aclk``. ``scan_en`` drives the test enable of every clock gate. The scan
 ports stand in the RTL with ``scan_out`` tied low, and chains are stitched
 after the first global placement.
+
+9 Floorplan
+===========
+
+9.1 Outline
+-----------
+
+The core is a rectangle 1.25 times as wide as tall. Its area is set at RTL
+freeze so that the standard cells of the scan-inserted netlist and the four
+macros fill 46% of it, and the outline is never grown after that. For a core
+area A the height is the square root of A/1.25.
+
+Until the freeze the floorplan is sized from the estimate in the following
+table. The measured cell area replaces it at the freeze.
+
+======================================  =====================================
+Item                                    Estimate
+======================================  =====================================
+Standard cells (scan flip-flops 2,200)  8,000 to 10,500 um2
+SRAM, four macros of 33.25 x 46.8 um    6,224 um2
+Core at 46% utilization                 31,000 to 36,000 um2
+Core width x height                     197 x 157 to 213 x 171 um
+======================================  =====================================
+
+9.2 Regions
+-----------
+
+Data flows from west to east. The regions are given in the following table.
+
+=================  ====================================  =============================================
+Region             Place                                 Contents
+=================  ====================================  =============================================
+West strip         West edge, full height                Input buffer, branch metrics, control
+Forward array      West side, east of the strip          ``u_forward``
+SRAM group         Centre, flush with the south edge     Four macros in two columns of two, 93.6 um
+                                                         tall
+SRAM channel       Between the columns, about 20 um      Write and read registers of the macros,
+                                                         hold buffers
+Combine            Centre, above the SRAM group          ``ifec_combine``
+Registers          North edge, centre                    ``ifec_regs``
+Backward array     East side                             ``u_backward``
+Output buffer      East edge                             ``ifec_output_buffer``
+=================  ====================================  =============================================
+
+Each macro has all its pins on one vertical edge on M4, the west edge when
+unmirrored. The west column is mirrored about the vertical axis so that its
+pins face east, and the east column is unmirrored so that its pins face west.
+Both columns therefore face the channel, and bank 0 takes the west column and
+bank 1 the east. Macros are never rotated, because M4 runs horizontally and
+the pins must stay on a vertical edge. Forward write data crosses the west
+column on M6, since the macros block M1 to M4. Read data leaves the north end
+of the channel for the combine, which also takes the candidate sums from the
+backward array to its east.
+
+Each array region is at least 50 um on each side (section 9.3) and as near
+square as the width allows. The widths across the core are given in the
+following table.
+
+======================================  ================
+Item                                    Width
+======================================  ================
+Forward array                           50 um or more
+SRAM group, 33.25 + 20 + 33.25 um       86.5 um
+Backward array                          50 um or more
+West strip and output buffer together   10 to 27 um
+Core width (estimate)                   197 to 213 um
+======================================  ================
+
+At the low end of the estimate the arrays are about 50 um wide and take the
+full height. The floorplan check therefore tests the 50 um minimum and not
+the shape of a region. The combine has the width of the SRAM group and 64 to
+77 um of height above it.
+
+The pins are placed on the edges given in the following table.
+
+=====  =======================================================  =====
+Edge   Ports                                                    Pins
+=====  =======================================================  =====
+West   ``clk``, ``rst_n``, ``in_*``                             12
+East   ``out_*``                                                14
+North  ``aclk``, ``aresetn``, ``axi_*``                         100
+South  ``scan_en``, ``scan_in``, ``scan_out``                   33
+=====  =======================================================  =====
+
+9.3 Size of an array region
+---------------------------
+
+An array holds three butterflies of five stages over 32 positions, and about
+960 of their wires cross a horizontal cut through the middle of the array.
+The vertical layers M3 (36 nm pitch), M5 (48 nm) and the two thirds of M7
+(64 nm) that the lane buses leave free give about 59 tracks a micron, and
+about 43 remain once global routing keeps a quarter in reserve. In a region
+25 um wide the butterflies alone would fill about 90% of these tracks. At
+50 um they fill about 45%, which leaves the rest for the units' own nets and
+the clock.
+
+At ``ACS_UNITS`` = 64 a butterfly spans 64 positions and about 1,920 wires
+cross a cut. The regions must then be about twice as wide, which this
+outline cannot hold. A change to 64 units needs a new floorplan.
+
+9.4 Routing and power grid
+--------------------------
+
+Signals are routed on M1 to M7. The use of each layer is given in the
+following table.
+
+=====  ==========================================================
+Layer  Use
+=====  ==========================================================
+M1     Cell pins, supply rails
+M2     Signals, supply rails
+M3     Signals
+M4     Signals, macro pins
+M5     Signals, supply straps
+M6     Signals, supply straps, write data over the west column
+M7     Signals on two tracks of every three, via stacks M6 to M8
+M8     Supply mesh
+M9     Supply mesh, block supply pins
+=====  ==========================================================
+
+Every third M7 track over the whole block is reserved for the lane buses
+that cross the slice array. Each reserved track is a routing blockage in the
+block and stays open in the LEF, where only the M7 tracks that the block
+uses are obstructed. The via stacks between M6 and M8 stand on the other
+tracks.
+
+The M9 straps are the block's supply pins for VDD and VSS. The static drop
+from those pins to any cell must stay under 3% of the supply on each net, at
+the power of the sustained workload with 3 mW added for each SRAM.
+
+10 Clock structure
+==================
+
+``clk`` enters on the west edge and ``aclk`` on the north edge. ``aclk`` is
+divided by 2 from ``clk`` at the chip's clock generator. The two trees are
+built and balanced together, and the registers of both domains see the
+coincident edges aligned.
+
+The rising edge of ``aclk`` must lie within 20 ps of the coincident rising
+edge of ``clk`` at the block pins. This limit binds chip integration, and the
+constraints add it to the uncertainty of every path between the two clocks
+in both directions. The resulting uncertainties are given in the following
+table.
+
+===========================================  =======  =======
+Paths                                        Setup    Hold
+===========================================  =======  =======
+Within ``clk`` or within ``aclk``            36 ps    8 ps
+Between ``clk`` and ``aclk``, both ways      56 ps    28 ps
+===========================================  =======  =======
+
+Clock gates are the kit's ICG cells behind ``ifec_clock_gate``. They gate
+the input buffer slots, each ACS array while no codeword is in flight, the
+output buffer slots and the register file.
+
+Hold at the SRAM inputs is met first by clock skew toward the macros and
+then by hold buffers in the channel. About 900 macro inputs may need up to
+five buffers each at FF.
+
+In mode ``shift`` the tester drives ``clk`` and ``aclk`` at 100 MHz with
+``scan_en`` at 1. Scan capture is not a sign-off mode.
+
+11 ACS loop timing
+==================
+
+The update of every state, permutation included, must complete in one
+``clk`` cycle in each array, because the recursion cannot be pipelined. At
+SS 0.63 V 100 C about 1,150 ps remain for clock to output and logic once the
+36 ps setup uncertainty and the setup time of the capture flip-flop are taken
+from the 1,205 ps period. 5% OCV applies on top.
+
+Estimated from the SS tables, a loop with the add and the compare in series
+takes the delays given in the following table.
+
+=================================================  ================
+Step                                               Delay
+=================================================  ================
+Clock to output, RVT scan flip-flop                114 ps
+Add of source metric and branch metric, 7 bits     234 ps
+Modulo compare with valid flags                    260 ps
+Permutation, select and wires                      about 460 ps
+Total                                              about 1,065 ps
+Total with 5% OCV                                  over 1,110 ps
+=================================================  ================
+
+That form leaves almost no margin, and none once the butterflies stretch
+across a wide region. The ACS unit therefore compares ahead of the select.
+Each pairwise compare tests the difference of two source metrics against
+the difference of their branch metrics, which is fixed for the section and
+computed ahead in ``ifec_branch_metric``. The four sums are formed in
+parallel and only feed the select, so the add leaves the series path. The
+loop registers (about 1,500 flip-flops, 3% of cells) are LVT or SLVT, and
+the arrays stay compact (section 9.3).
+
+Every placed or routed run reports the worst loop paths of each array
+separately, at SS with 5% OCV, scan flip-flops and uncertainty included. The
+threshold-voltage plan of section 12 is set from these paths.
+
+The combine, SRAM and output paths are pipelined within the latency budget
+of section 5.4. The macro's Liberty view is typical only (218 ps clock to
+output, 50 ps setup and hold) and is derated by 10%. Every figure that rests
+on it is an estimate.
+
+12 Threshold voltage and leakage
+================================
+
+The netlist that is handed off must meet the limits in the following table,
+counted over the standard cells without tap, fill and decap cells.
+
+=======  ==============
+Flavour  Share of cells
+=======  ==============
+SLVT     28% at most
+RVT      30% at least
+=======  ==============
+
+The flavours are assigned as given in the following table.
+
+=======  ====================================================================
+Flavour  Logic
+=======  ====================================================================
+LVT      ACS arrays and their loop registers
+SLVT     Only the loop paths that need it
+RVT      Input and output buffers, SRAM channel, combine, control, registers
+         and hold buffers, about 45% of cells
+=======  ====================================================================
+
+The database that first signs off may use more SLVT than the limit allows.
+Leakage is then recovered by an ECO on that database, and the frozen design's
+RTL and scripts stay unchanged. A script swaps cells to a higher threshold
+flavour where the slack allows it, and placement and routing stay as they are
+because the ASAP7 flavours share footprints. The ECO has its own sign-off
+configuration with the same limits, a frozen table and the Vt mix as its own
+target, and the recovered database must meet every timing target. Leakage at
+TT 25 C is reported before and after the recovery.
+
+13 Verification plan
+====================
+
+The testbench is self-checking and compares every output pair with the
+reference model bit for bit. The runs are made at the chosen ``ACS_UNITS``,
+since the testbench does not override parameters. The rules are covered as
+given in the following table.
+
+====================================  =======  ==================================================================
+Rule                                  Section  Covered by
+====================================  =======  ==================================================================
+Column order and code                 2.1      Model test of the column rules and of every test codeword
+Decoding, bit for bit                 2.3      Random codewords at several noise levels, compared with the model
+Clamp of -8, ties                     2.3      Codewords with -8 inputs and codewords built to give an LLR of 0
+Valid flags at the trellis end        2.4      Directed codeword (all zero, every LLR +3 except -2 on codeword
+                                               bit 61, which must decode to +4), random codewords compared on
+                                               bits 56 to 61, assertion that every max-tree winner is valid
+LLR bound                             2.4      Assertion that every LLR lies within ±21 before the clip
+Input contract                        4.1      Early start (one during a complete codeword's backward pass), a
+                                               32nd pair, pairs while disabled, pairs in consecutive cycles at
+                                               32 units, pairs while ``rst_n`` is low
+Throughput and latency                5.4      Sustained workload of at least 10 codewords at the closest
+                                               spacing, printing the mean output spacing and largest latency,
+                                               with an assertion on every codeword's latency
+Bank, slot and SRAM use               5.5      Assertions on SRAM read and write, bank and slot reuse and
+                                               backward idle cycles, in every run
+Registers                             6        Register run (reset values, WSTRB, a CLIP write of 0, unmapped
+                                               addresses, counter clears, a clear and an increment in one
+                                               cycle, counters preset near the top of their range)
+CTRL and CLIP sampling                6        ENABLE and CLIP changed between and within codewords
+AXI4-Lite collisions                  6        Reads and writes of one register meeting at one edge and at
+                                               adjacent edges, in both orders
+Core reset                            7        ``rst_n`` alone in mid-traffic with an AXI4-Lite access at every
+                                               ``aclk`` edge of the reset and the first after it, a one-cycle
+                                               pulse while ``out_valid`` is high, a start pair at the exit edge
+Register reset                        7        ``aresetn`` alone in mid-traffic with CLIP set away from its
+                                               reset value first, an access at the first edge after it
+Reset through clock gates             7        Four-state simulation from all X, no control output unknown
+Scan chains                           8        Shift simulation through every chain
+Floorplan                             9        Floorplan check on the placed design (utilization, keep-outs,
+                                               pin sides, macro orientation, regions, chains, routing layers)
+Array region size                     9.3      Global-route overflow report, zero on M2 to M7 before the
+                                               outline is fixed
+M7 reservation                        9.4      Floorplan check of the blockages, and the LEF check at hand-off
+Static IR drop                        9.4      Sign-off IR check
+Crossing uncertainty                  10       Sign-off timing of the paths between ``clk`` and ``aclk``
+ACS loop                              11       Loop report of every placed or routed run
+Vt mix and leakage                    12       Vt-mix count of the signed-off netlist, leakage at TT 25 C
+                                               before and after the recovery
+====================================  =======  ==================================================================

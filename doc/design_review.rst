@@ -1,0 +1,248 @@
+.. ============================================================================
+.. design_review.rst: IFEC design review findings and their cover
+.. ============================================================================
+
+==================================
+IFEC decoder slice: design review
+==================================
+
+1 Result
+========
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. They worked concrete cases
+through it and recomputed its budgets. A second review of the revised plan
+added four cases (R2-1 to R2-4). Every finding was fixed in the plan, and the
+specification and the interface specification now carry the fixes.
+
+The findings are summarized in the following table. The last column names the
+kind of test or run that covers each one.
+
+=====  =========================================  ========  =====================================  ======================================
+ID     Failing case                               Severity  Fix                                    Covered by
+=====  =========================================  ========  =====================================  ======================================
+DR-1   Combine admits invalid end states and      high      Backward valid flags into the          Directed codeword run, random runs on
+       flips the decision on bit 61                         combine                                bits 56 to 61, winner assertion
+DR-2   Counter read accepted while the core is    high      Core reset held over an ``aclk`` edge  ``rst_n``-alone run with accesses in
+       in reset                                             keeps every ready low                  every cycle, one-cycle pulse
+DR-3   ACS loop 260 to 410 ps longer than         high      Compare ahead of select, LVT and SLVT  Placed-run report of the ACS loop
+       planned                                              loop registers, local butterflies
+DR-4   Butterflies overflow a 25 um strip         high      Array regions of 50 um or more         Global-route overflow report,
+                                                                                                   floorplan check
+DR-5   Backward pass busy 62 of 62 cycles         medium    Backward pass ends at section 3        Workload run, idle-cycle assertion
+DR-6   Gated register misses its reset            medium    Reset in every gate enable             Four-state reset run, ``aresetn``-alone
+                                                                                                   run
+DR-7   Ports lag a registered reset by two        medium    Pin clears valids and readies          Reset runs with assertions at entry
+       cycles                                                                                      and exit
+DR-8   Early start hands a live bank to a new     medium    Next bank only after 31 pairs          Early-start run, bank and SRAM
+       codeword                                                                                    assertions
+DR-9   Latency undercounted, combine too short    medium    Backward start at branch metric 30,    Workload run, latency assertion
+                                                            five-stage combine
+DR-10  Cell area 25 to 75% low                    medium    Outline set at RTL freeze              Floorplan check, freeze run record
+R2-1   LEF closes or ignores the reserved M7      high      Obstruct only the tracks in use        LEF check at hand-off
+       tracks
+R2-2   Pin skew eats the crossing hold            high      20 ps pin skew limit, added to         Sign-off timing of crossing paths
+       uncertainty                                          crossing uncertainty
+R2-3   Request taken at the edge where the core   medium    Request completes with the old         ``rst_n``-alone run with a request at
+       reset is first seen                                  counters, readies then low             every ``aclk`` edge
+R2-4   One-cycle reset leaves a stale valid       medium    Valids clear while pin or copy is      One-cycle ``rst_n`` pulse run
+                                                            active
+=====  =========================================  ========  =====================================  ======================================
+
+2 Findings
+==========
+
+2.1 DR-1 Backward valid flags ignored by the combine
+----------------------------------------------------
+
+Near the end of the trellis only 1, 4 and 16 backward states are valid at
+boundaries 31, 30 and 29, and sections 28 to 30 carry codeword bits 56 to 61.
+Take the all-zero codeword with every LLR at +3 except -2 on bit 61. The model
+gives +4 for bit 61. A combine without flags admits the invalid end state
+h(61), gives -2 and flips the decision.
+
+The backward flags now travel with the candidate sums into the combine, and
+an invalid transition is forced to -128 before the max trees. The rebase
+bound of ±42 is stated for valid states only. The directed codeword above
+must decode to +4 on bit 61, random codewords are compared on bits 56 to 61,
+and an assertion checks that every max-tree winner is a valid transition.
+
+2.2 DR-2 Counter access during a core reset
+-------------------------------------------
+
+With ``rst_n`` low for 20 cycles and ``aresetn`` high, a read of CORRECTED
+inside that window was accepted from logic held in reset. Stalling only the
+counter addresses would make ready depend on the address, which needs
+1.3 + 1.3 ns plus uncertainty within a 2.41 ns period. A one-cycle ``rst_n``
+pulse between two ``aclk`` edges was not seen by the ``aclk`` domain at all.
+
+The core reset is now carried into the ``aclk`` domain and stretched over an
+``aclk`` edge, where it holds every ready output low. The ``rst_n``-alone run
+issues a counter read and a counter write in every cycle of the reset and in
+the first cycle after it, and a second run applies a one-cycle pulse.
+
+2.3 DR-3 ACS loop budget
+------------------------
+
+From the SS tables the RVT scan flip-flop takes about 114 ps clock to output
+(55 ps in the first plan), the 7-bit add 234 ps (130 ps) and the modulo
+compare with valid flags 260 ps (180 ps). The loop came to about 1,065 ps,
+1,024 to 1,116 ps derated, against about 1,157 ps available, and went
+negative with the 50 um butterfly hops of a strip floorplan.
+
+The compare now tests the metric difference against a branch metric
+difference computed ahead, which takes the add out of the series path. The
+loop registers are LVT or SLVT, and each butterfly is a local five-stage
+network. Every placed run reports the loop paths at SS with 5% derating, scan
+flip-flops and uncertainty.
+
+2.4 DR-4 Butterfly routing in a strip
+-------------------------------------
+
+The first floorplan gave the backward array a strip 25 to 29 um wide. About
+960 butterfly wires cross a horizontal cut of it against 1,080 to 1,250
+vertical global-route tracks, 77 to 89% of them before the units' own nets
+(178% for butterflies 64 positions wide).
+
+Each array now has a region of 50 um or more on each side, the combine moves
+above the SRAM group and the backward array takes the east side. Global
+route of the placed block must show no overflow on M2 to M7 before the
+outline is fixed, and the floorplan check measures the regions.
+
+2.5 DR-5 Backward sections that feed nothing
+--------------------------------------------
+
+Backward sections 2 to 0 produce only parity LLRs, which never leave the
+block, yet kept the backward array busy in all 62 cycles of a codeword. One
+turnaround cycle a codeword would have pushed the spacing to 63 and, after
+six back-to-back codewords, the latency past 71. The extra sections also
+forced a third input slot.
+
+The backward pass now ends at section 3 after 56 cycles, forward metrics 1
+and 2 are not stored and the input buffer has two slots. The workload run at
+the closest spacing over at least 10 codewords must show a spacing of 62 and
+a latency of at most 71, and an assertion checks that the backward array is
+idle for at least 6 cycles a codeword.
+
+2.6 DR-6 Clock gates and synchronous reset
+------------------------------------------
+
+CLIP is written to 5, then ``aresetn`` is held low for 4 cycles with no
+traffic. The register file's gate enable was the write strobe alone, so CLIP
+saw no clock edge and kept 5. From power-up, CTRL stayed X in a four-state
+simulation.
+
+Every gate enable in a domain now includes that domain's reset. The
+four-state reset simulation starts from all X, and the ``aresetn``-alone run
+sets CLIP away from its reset value first.
+
+2.7 DR-7 Port lag behind a registered reset
+-------------------------------------------
+
+With the reset registered once before use, ``out_valid`` stayed high for two
+cycles after ``rst_n`` was sampled low, BVALID and RVALID stayed high into the
+reset, and the first transfer after the reset could only be taken in the
+second cycle.
+
+The reset pin now clears the flip-flops behind each valid and ready output
+and qualifies the input capture, and the rest of the domain takes a
+registered copy. The entry and exit edges are given in section 4 of the
+interface specification. Each reset-alone run asserts them, and offers a
+start pair and an AXI4-Lite access in the first cycle after the reset.
+
+2.8 DR-8 Bank handed over by an early start
+-------------------------------------------
+
+Codeword n-1 is complete in bank 0. Codeword n starts at cycle 62 in bank 1
+and is cut short by an early start at cycle 82. If the bank advanced with
+every start, codeword n+1 would take bank 0 and overwrite forward words 3 to
+9 of codeword n-1 before they are read.
+
+A codeword now gets the next slot and bank only after the previous one
+received all 31 pairs, and a codeword cut short hands its own slot and bank
+to the new start. The early-start run places the cut during the backward
+pass of a complete codeword and compares that codeword with the model, and
+the bank, slot and SRAM assertions run throughout.
+
+2.9 DR-9 Latency budget
+-----------------------
+
+Forward metric 30 comes back from the SRAM one cycle later than the first
+budget counted. The combine (rebase, add, seven max levels and difference,
+about 4.1 ns at SS in RVT) needs five stages, not three. The first output
+then landed 3 to 4 cycles later than budgeted.
+
+The backward recursion now starts as soon as branch metric 30 is ready, the
+combine reads the forward metrics in time for its add stage, and the combine
+is budgeted at five stages. The budget of section 5.4 of the specification
+gives a latency of 65 cycles. The workload run reports the largest latency,
+and an assertion checks every codeword.
+
+2.10 DR-10 Cell area
+--------------------
+
+Scan flip-flops alone take about 2,160 um2, and the counted parts come to
+6,400 to 8,400 um2 before buffers, against 6,000 um2 in the first plan. At
+46% the core must be 31,000 to 36,000 um2 rather than 26,000 um2.
+
+The outline is now set at RTL freeze from the scan-inserted netlist, and the
+floorplan is derived from that outline. The floorplan check measures the
+placed utilization, and the freeze run records how the outline was derived.
+
+2.11 R2-1 Reserved M7 tracks in the LEF
+---------------------------------------
+
+An abstract that obstructs all of M7 over the block closes the reserved
+tracks, and the lane buses can no longer cross the slice array. An abstract
+without M7 obstructions lets the chip router place lane buses over the
+block's own M7 wires and via stacks. The LEF must obstruct exactly the M7
+tracks that the block uses and leave every third track open. A check of the
+LEF at hand-off compares its M7 obstructions with the reserved tracks.
+
+2.12 R2-2 Clock pin skew at chip level
+--------------------------------------
+
+If ``aclk`` reaches its pin 20 ps after ``clk``, a path from ``clk`` to
+``aclk`` captured at the coincident edge needs 20 ps more hold than the block
+was closed for. That exceeds the 8 ps hold uncertainty, and the path can fail
+in silicon after a clean sign-off. The specification now limits the pin skew
+to 20 ps, chip integration must meet that limit, and the constraints add it
+to the setup and hold uncertainty of every crossing in both directions.
+Sign-off timing of the crossing paths covers it.
+
+2.13 R2-3 Request at the first edge of a core reset
+---------------------------------------------------
+
+A read of CORRECTED can be taken at the ``aclk`` edge at which the core reset
+is first seen, and the plan left its outcome open. Section 4.1 of the
+interface specification now fixes it. A request taken at that edge
+completes and reads the counters from before the reset, and the readies then
+stay low until the counters are released. The ``rst_n``-alone run offers a
+request at every ``aclk`` edge around the reset entry.
+
+2.14 R2-4 Stale valid after a one-cycle reset
+---------------------------------------------
+
+When ``rst_n`` is low for one edge only, the pin clears ``out_valid`` at that
+edge. At the next edge the pin is high again while the output buffer has not
+yet been cleared by the registered copy, and ``out_valid`` would rise again
+for a dropped codeword. Valid outputs are now held clear while either the
+pin or its copy is active (section 7 of the specification). A run applies a
+one-cycle pulse while ``out_valid`` is high and asserts that no pair of the
+dropped codeword is sent.
+
+3 Checked and sound
+===================
+
+The reviewers worked the following items and found them sound:
+
+* the column rule, which the powers of a primitive element of x^6 + x + 1
+  meet, starting with the identity
+* the 7-bit modulo metrics (spread 42, candidates 56) and the 8-bit rebased
+  sums
+* the LLR bound of ±21 and the two output slots
+* bank reuse at 64 units
+* the port budgets of the streams and of AXI4-Lite, and the pin counts on
+  each edge
+* the SRAM read path and the M6 capacity over one macro column for 448 write
+  nets
