@@ -1,0 +1,330 @@
+# =============================================================================
+# 2_floorplan.tcl: outline, macros, pins, regions and power grid
+# =============================================================================
+
+source flow/common.tcl
+
+read_views
+read_verilog $netlist
+link_design $design
+set_stage_timing
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# -----------------------------------------------------------------------------
+# Outline
+# -----------------------------------------------------------------------------
+
+# Standard cells and macros of the netlist fill the core at $utilization
+set cell_area  0.0
+set sram_area  0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set sram_area [expr {$sram_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area   [expr {($cell_area + $sram_area) / $utilization}]
+set row_height  0.270
+set site_width  0.054
+set core_height [expr {$row_height * ceil(sqrt($core_area / $aspect) / $row_height)}]
+set core_width  [expr {$site_width * ceil($aspect * $core_height / $site_width)}]
+puts [format "outline: cells %.0f um2, SRAMs %.0f um2, core %.3f x %.3f um" \
+    $cell_area $sram_area $core_width $core_height]
+
+set core_x0 $core_margin
+set core_y0 $core_margin
+set core_x1 [expr {$core_margin + $core_width}]
+set core_y1 [expr {$core_margin + $core_height}]
+set die_x1  [expr {$core_x1 + $core_margin}]
+set die_y1  [expr {$core_y1 + $core_margin}]
+
+initialize_floorplan -site $site \
+    -die_area  [list 0 0 $die_x1 $die_y1] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $platform/openRoad/make_tracks.tcl
+
+# -----------------------------------------------------------------------------
+# SRAM group
+# -----------------------------------------------------------------------------
+
+proc snap {value grid} {
+    return [expr {$grid * round($value / $grid)}]
+}
+
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master} {
+        lappend srams $inst
+    }
+}
+if {[llength $srams] != 4} {
+    error "expected four $sram_master instances, found [llength $srams]"
+}
+
+set sram_width  [expr {double([[[lindex $srams 0] getMaster] getWidth]) / $dbu}]
+set sram_height [expr {double([[[lindex $srams 0] getMaster] getHeight]) / $dbu}]
+set group_width [expr {2 * $sram_width + $sram_channel}]
+set west_x      [snap [expr {($core_x0 + $core_x1 - $group_width) / 2}] $sram_grid]
+set east_x      [snap [expr {$west_x + $sram_width + $sram_channel}] $sram_grid]
+set sram_x1     [expr {$east_x + $sram_width}]
+set sram_y1     [expr {$core_y0 + 2 * $sram_height}]
+
+# The west column is mirrored so that both columns face their pins into the channel
+set sram_places [dict create \
+    u_bank0_low  [list $west_x $core_y0 MY] \
+    u_bank0_high [list $west_x [expr {$core_y0 + $sram_height}] MY] \
+    u_bank1_low  [list $east_x $core_y0 R0] \
+    u_bank1_high [list $east_x [expr {$core_y0 + $sram_height}] R0]]
+
+foreach inst $srams {
+    set name [$inst getName]
+    set found 0
+    dict for {key place} $sram_places {
+        if {[string match "*${key}*" $name]} {
+            lassign $place x y orient
+            place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+            set found 1
+        }
+    }
+    if {!$found} {
+        error "SRAM $name matches no bank name"
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Rows, taps and keep-outs
+# -----------------------------------------------------------------------------
+
+tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
+    -halo_width_x $sram_halo -halo_width_y $sram_halo
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+
+proc port_names {patterns} {
+    set names {}
+    foreach port [get_ports $patterns] {
+        lappend names [get_full_name $port]
+    }
+    return $names
+}
+
+set centre_x   [expr {($core_x0 + $core_x1) / 2}]
+set north_half 40.0
+set scan_gap   5.0
+
+set_io_pin_constraint -pin_names [port_names $pins_west] -region left:*
+set_io_pin_constraint -pin_names [port_names $pins_east] -region right:*
+set_io_pin_constraint -pin_names [port_names $pins_north] \
+    -region top:[expr {$centre_x - $north_half}]-[expr {$centre_x + $north_half}]
+
+# Scan pins stay clear of the SRAM group, inputs west of it and outputs east
+set_io_pin_constraint -pin_names [port_names {scan_en scan_in*}] \
+    -region bottom:[expr {$core_x0}]-[expr {$west_x - $scan_gap}]
+set_io_pin_constraint -pin_names [port_names {scan_out*}] \
+    -region bottom:[expr {$sram_x1 + $scan_gap}]-[expr {$core_x1}]
+
+place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver -min_distance 0.5
+
+# -----------------------------------------------------------------------------
+# Regions
+# -----------------------------------------------------------------------------
+
+# Flat synthesis keeps hierarchical names on registers only, so each region
+# takes its registers by name and the logic cone that feeds them
+proc take_cone {name patterns} {
+    global owner
+    set seeds {}
+    foreach inst [find_insts $patterns] {
+        if {[[$inst getMaster] isSequential] && ![info exists owner($inst)]} {
+            set owner($inst) $name
+            lappend seeds $inst
+        }
+    }
+    set members $seeds
+    set queue $seeds
+    while {[llength $queue] > 0} {
+        set next {}
+        foreach inst $queue {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                    continue
+                }
+                foreach driver [$net getITerms] {
+                    if {![$driver isOutputSignal]} {
+                        continue
+                    }
+                    set source [$driver getInst]
+                    set master [$source getMaster]
+                    if {[info exists owner($source)] || [$master isSequential] || [$master isBlock]} {
+                        continue
+                    }
+                    set owner($source) $name
+                    lappend members $source
+                    lappend next $source
+                }
+            }
+        }
+        set queue $next
+    }
+    return $members
+}
+
+proc cells_area {insts} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set area 0.0
+    foreach inst $insts {
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    return $area
+}
+
+proc make_region {name insts x0 y0 x1 y1} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    if {[llength $insts] == 0} {
+        error "region $name: no instances match"
+    }
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $insts {
+        $group addInst $inst
+    }
+    set fill [expr {[cells_area $insts] / (($x1 - $x0) * ($y1 - $y0))}]
+    puts [format "region %-9s %6d cells, %6.1f x %5.1f um at (%6.1f, %6.1f), %3.0f%% full" \
+        $name [llength $insts] [expr {$x1 - $x0}] [expr {$y1 - $y0}] $x0 $y0 [expr {100 * $fill}]]
+}
+
+# Arrays first, so that logic shared with a neighbour stays with the ACS loop
+set forward_insts  [take_cone forward  $region_forward]
+set backward_insts [take_cone backward $region_backward]
+set combine_insts  [take_cone combine  $region_combine]
+set output_insts   [take_cone output   $region_output]
+set regs_insts     [take_cone regs     $region_regs]
+set input_insts    [take_cone input    $region_input]
+
+set gap        2.16
+set core_mid_y [expr {($core_y0 + $core_y1) / 2}]
+
+# Input strip on the west edge, full height
+set input_x1 [expr {$core_x0 + max($strip_width, \
+    [cells_area $input_insts] / $region_density / $core_height)}]
+make_region input $input_insts $core_x0 $core_y0 $input_x1 $core_y1
+
+# Output strip on the east edge, centred on the ports
+set output_height [expr {$core_height / 2}]
+set output_x0 [expr {$core_x1 - max($strip_width / 2, \
+    [cells_area $output_insts] / $region_density / $output_height)}]
+make_region output $output_insts $output_x0 [expr {$core_mid_y - $output_height / 2}] \
+    $core_x1 [expr {$core_mid_y + $output_height / 2}]
+
+# AXI4-Lite registers at the north centre
+set regs_height [expr {max(6.0, [cells_area $regs_insts] / $region_density / (2 * $north_half))}]
+make_region regs $regs_insts [expr {$centre_x - $north_half}] [expr {$core_y1 - $regs_height}] \
+    [expr {$centre_x + $north_half}] $core_y1
+
+# ACS arrays take the sides beside the SRAM group, as square as the width allows
+proc array_box {insts x0 x1 y_mid y_min y_max} {
+    global region_density array_side_min
+    set area   [expr {[cells_area $insts] / $region_density}]
+    set width  [expr {min($x1 - $x0, max($array_side_min, sqrt($area)))}]
+    set height [expr {min($y_max - $y_min, max($array_side_min, $area / $width))}]
+    set y0     [expr {max($y_min, min($y_max - $height, $y_mid - $height / 2))}]
+    if {$width < $array_side_min} {
+        puts [format "warning: ACS region only %.1f um wide" $width]
+    }
+    return [list $x0 $y0 [expr {$x0 + $width}] [expr {$y0 + $height}]]
+}
+
+set forward_box [array_box $forward_insts [expr {$input_x1 + $gap}] \
+    [expr {$west_x - $sram_halo - $gap}] $core_mid_y $core_y0 $core_y1]
+make_region forward $forward_insts {*}$forward_box
+
+set backward_x1  [expr {$output_x0 - $gap}]
+set backward_box [array_box $backward_insts [expr {$sram_x1 + $sram_halo + $gap}] \
+    $backward_x1 $core_mid_y $core_y0 $core_y1]
+lassign $backward_box bx0 by0 bx1 by1
+make_region backward $backward_insts [expr {$bx0 + $backward_x1 - $bx1}] $by0 $backward_x1 $by1
+
+# Combine over the SRAM group, below the registers
+make_region combine $combine_insts $west_x [expr {$sram_y1 + $sram_halo}] \
+    $sram_x1 [expr {$core_y1 - $regs_height - $gap}]
+
+set free [expr {[llength [$block getInsts]] - [array size owner]}]
+puts "cells in no region: $free"
+
+set_routing_layers -signal $signal_bottom-$signal_top -clock $clock_bottom-$signal_top
+
+# -----------------------------------------------------------------------------
+# Power grid and reserved M7 tracks
+# -----------------------------------------------------------------------------
+
+set m7        [[$block getTech] findLayer $reserved_layer]
+set m7_grid   [$block findTrackGrid $m7]
+set m7_x      [lindex [$m7_grid getGridX] 0]
+set m7_pitch  [expr {[lindex [$m7_grid getGridX] 1] - $m7_x}]
+set m7_half   [expr {[$m7 getWidth] / 2}]
+set m7_space  [$m7 getSpacing]
+
+source flow/pdn.tcl
+
+# Every third M7 track belongs to the lane buses over the slice array. The
+# blockages are drawn after the grid because pdngen drops every via stack that
+# comes near one; the M5 phase keeps the stacks clear, which is checked here.
+set die_top   [expr {round($die_y1 * $dbu)}]
+set die_right [expr {round($die_x1 * $dbu)}]
+set step      [expr {$reserved_every * $m7_pitch}]
+set reserved  0
+for {set x $m7_x} {$x + $m7_half <= $die_right} {incr x $step} {
+    odb::dbObstruction_create $block $m7 [expr {$x - $m7_half}] 0 [expr {$x + $m7_half}] $die_top
+    incr reserved
+}
+
+set stacks 0
+set clashes 0
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia] || [$sbox getBlockVia] eq "NULL"} {
+                if {[$sbox getTechLayer] eq $m7} {
+                    incr clashes
+                }
+                continue
+            }
+            lassign [$sbox getViaXY] via_x via_y
+            foreach box [[$sbox getBlockVia] getBoxes] {
+                if {[$box getTechLayer] ne $m7} {
+                    continue
+                }
+                incr stacks
+                set x0 [expr {$via_x + [$box xMin] - $m7_space - $m7_half - $m7_x}]
+                set x1 [expr {$via_x + [$box xMax] + $m7_space + $m7_half - $m7_x}]
+                if {(floor(double($x0) / $step) + 1) * $step < $x1} {
+                    incr clashes
+                }
+            }
+        }
+    }
+}
+puts "reserved $reserved M7 tracks, $stacks grid shapes on M7, $clashes on or beside a reserved track"
+if {$clashes > 0} {
+    error "the power grid uses reserved M7 tracks"
+}
+
+file mkdir $build/reports
+report_design_area
+save_stage 2_floorplan 1

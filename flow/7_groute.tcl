@@ -1,0 +1,15 @@
+# =============================================================================
+# 7_groute.tcl: global route, congestion and routed timing
+# =============================================================================
+
+source flow/common.tcl
+open_stage 6_place
+
+set_global_routing_layer_adjustment $signal_bottom-$signal_top $grt_adjustment
+global_route -verbose \
+    -congestion_report_file $build/reports/7_groute.congestion.rpt
+
+estimate_parasitics -global_routing
+report_stage_timing 7_groute
+
+save_stage 7_groute 1

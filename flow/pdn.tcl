@@ -1,0 +1,36 @@
+# =============================================================================
+# pdn.tcl: power grid from M1 rails to the M9 supply pins
+# =============================================================================
+
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+# M5 straps are centred between two reserved M7 tracks, so that their via stacks
+# to M8 land on free tracks; the pitch is a whole number of reservation periods
+set period    [expr {$reserved_every * $m7_pitch / double($dbu)}]
+set m5_centre [expr {($m7_x + 1.5 * $m7_pitch) / double($dbu)}]
+set m5_offset [expr {fmod($m5_centre - $core_x0, $period) + $period}]
+add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset $m5_offset
+add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -offset 0.513
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -min_width_layers M7
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# SRAM supply pins run on M4 and are reached from the M5 straps
+define_pdn_grid -name sram -macro -cells $sram_master -halo 2.0 -voltage_domains CORE
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
