@@ -1,0 +1,167 @@
+// ============================================================================
+// ifec_metric_store.sv: forward metric banks with pin registers
+// ============================================================================
+
+module ifec_metric_store #(
+  parameter int ACS_UNITS = 32
+) (
+  input  logic                       clk,
+  input  logic                       reset_copy,
+  input  logic [63:0][6:0]           forward_metric,
+
+  input  logic                       write_request,
+  input  logic [4:0]                 write_word,
+  input  logic                       write_bank,
+  input  logic                       read_low,
+  input  logic                       read_high,
+  input  logic [4:0]                 read_word,
+  input  logic                       read_bank,
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                       load_valid,
+  input  logic                       load_high,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                       load_bypass,
+  input  logic                       load_bank,
+  output logic [ACS_UNITS-1:0][6:0]  read_metric
+);
+
+  // --------------------------------------------------------------------------
+  // Write data
+  // --------------------------------------------------------------------------
+
+  // A copy of the forward metrics one cycle late. It holds boundary 30 until
+  // the next codeword's first update, so section 30 is read from here.
+  logic [1:0][31:0][6:0] write_metric;
+
+  always_ff @(posedge clk) begin
+    write_metric <= forward_metric;
+  end
+
+  // --------------------------------------------------------------------------
+  // Pin registers
+  // --------------------------------------------------------------------------
+
+  logic [1:0]      write_hit;
+  logic [1:0]      read_low_hit;
+  logic [1:0]      read_high_hit;
+  logic [1:0][4:0] address;
+  logic [1:0]      write_enable;
+  logic [1:0][1:0] chip_enable;
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+
+    assign write_hit[bank]     = write_request & (write_bank == 1'(bank));
+    assign read_low_hit[bank]  = read_low      & (read_bank  == 1'(bank));
+    assign read_high_hit[bank] = read_high     & (read_bank  == 1'(bank));
+
+    always_ff @(posedge clk) begin
+      address[bank]      <= write_hit[bank] ? write_word : read_word;
+      write_enable[bank] <= write_hit[bank];
+    end
+
+    // At 64 units both halves are read together and share one enable.
+    if (ACS_UNITS == 32) begin : g_split
+      always_ff @(posedge clk) begin
+        chip_enable[bank][0] <= write_hit[bank] | read_low_hit[bank];
+        chip_enable[bank][1] <= write_hit[bank] | read_high_hit[bank];
+      end
+    end else begin : g_joint
+      always_ff @(posedge clk) begin
+        chip_enable[bank][0] <= write_hit[bank] | read_low_hit[bank];
+      end
+      assign chip_enable[bank][1] = chip_enable[bank][0];
+    end
+
+    a_one_access: assert property (@(posedge clk) disable iff (!reset_copy)
+      !(write_hit[bank] & (read_low_hit[bank] | read_high_hit[bank])));
+
+  end
+
+  // --------------------------------------------------------------------------
+  // Macros
+  // --------------------------------------------------------------------------
+
+  // Bits 255:224 are unused and written as zero. Words 3 to 29 need no
+  // address bit 5.
+  logic [1:0][1:0][255:0] read_data;
+
+  ifec_sram_64x256 u_bank0_low (
+    .clk     (clk),
+    .ce_in   (chip_enable[0][0]),
+    .we_in   (write_enable[0]),
+    .addr_in ({1'b0, address[0]}),
+    .wd_in   ({32'd0, write_metric[0]}),
+    .rd_out  (read_data[0][0])
+  );
+
+  ifec_sram_64x256 u_bank0_high (
+    .clk     (clk),
+    .ce_in   (chip_enable[0][1]),
+    .we_in   (write_enable[0]),
+    .addr_in ({1'b0, address[0]}),
+    .wd_in   ({32'd0, write_metric[1]}),
+    .rd_out  (read_data[0][1])
+  );
+
+  ifec_sram_64x256 u_bank1_low (
+    .clk     (clk),
+    .ce_in   (chip_enable[1][0]),
+    .we_in   (write_enable[1]),
+    .addr_in ({1'b0, address[1]}),
+    .wd_in   ({32'd0, write_metric[0]}),
+    .rd_out  (read_data[1][0])
+  );
+
+  ifec_sram_64x256 u_bank1_high (
+    .clk     (clk),
+    .ce_in   (chip_enable[1][1]),
+    .we_in   (write_enable[1]),
+    .addr_in ({1'b0, address[1]}),
+    .wd_in   ({32'd0, write_metric[1]}),
+    .rd_out  (read_data[1][1])
+  );
+
+  // --------------------------------------------------------------------------
+  // Read register
+  // --------------------------------------------------------------------------
+
+  // Metrics are rebased on state 0 on their way in, so the combine can add
+  // them in its second stage.
+  if (ACS_UNITS == 32) begin : g_half_read
+
+    logic [31:0][6:0] source;
+    logic [6:0]       base;
+    logic [6:0]       low_base;
+
+    assign source = load_bypass ? write_metric[load_high]
+                                : read_data[load_bank][load_high][223:0];
+    assign base   = load_high ? low_base : source[0];
+
+    always_ff @(posedge clk) begin
+      for (int state = 0; state < 32; state++) begin
+        read_metric[state] <= source[state] - base;
+      end
+      if (load_valid & ~load_high) begin
+        low_base <= source[0];
+      end
+    end
+
+  end else begin : g_full_read
+
+    logic [63:0][6:0] source;
+
+    assign source = load_bypass ? write_metric
+                                : {read_data[load_bank][1][223:0], read_data[load_bank][0][223:0]};
+
+    always_ff @(posedge clk) begin
+      for (int state = 1; state < 64; state++) begin
+        read_metric[state] <= source[state] - source[0];
+      end
+    end
+
+    assign read_metric[0] = 7'd0;
+
+  end
+
+endmodule
