@@ -134,11 +134,11 @@ following table.
 ===================  ================================================================
 Port                 Behaviour
 ===================  ================================================================
-AXI4-Lite outputs    All 0 after edges E' to X'. A handshake at edge E' is not taken,
-                     since AXI4-Lite requires the master to be in reset too. Pending
-                     responses are dropped.
-AXI4-Lite readies    High again after edge X' unless the core reset holds them, so a
-                     request can be taken at X'+1.
+AXI4-Lite outputs    Valids, data and responses are 0 after edges E' to X'. A
+                     handshake at edge E' is not taken, since AXI4-Lite requires the
+                     master to be in reset too. Pending responses are dropped.
+AXI4-Lite readies    0 after edges E' to X'-1, and high again after edge X' unless
+                     the core reset holds them, so a request can be taken at X'+1.
 CTRL, CLIP           Return to their reset values at edges E'+1 to X'.
 Streams, counters    Unchanged; codewords in flight are decoded with the CTRL and
                      CLIP values that they sampled.

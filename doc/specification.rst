@@ -136,7 +136,7 @@ The modules are listed in the following table.
 Module                       Function
 ===========================  ===============================================================
 ``ifec``                     Top level, ports, reset copies
-``ifec_input_buffer``        Input capture, two slots of 31 pairs, reverse replay
+``ifec_input_buffer``        Input capture, two slots of pairs 3 to 29, reverse replay
 ``ifec_branch_metric``       Clamp, four branch metrics and their differences, masks
 ``ifec_acs_array``           ``ACS_UNITS`` ACS units, three butterflies, 64 metrics and flags
 ``ifec_acs_unit``            One state update a cycle, compare ahead of select
@@ -144,7 +144,7 @@ Module                       Function
 ``ifec_metric_store``        Two banks of two SRAM wrappers, write and read registers
 ``ifec_sram_64x256``         Wrapper of ``fakeram7_64x256``
 ``ifec_combine``             Rebase, transition sums, max trees, LLR difference
-``ifec_output_buffer``       Two slots of 56 LLRs, in-order send, clip, corrected-bit count
+``ifec_output_buffer``       Two slots of 28 LLR pairs, clip, in-order send, counts
 ``ifec_regs``                AXI4-Lite slave, CTRL, CLIP, counter reads and clears
 ``ifec_control``             Codeword schedule, slot and bank selection
 ``ifec_clock_gate``          Wrapper of the kit ICG cell
@@ -158,9 +158,18 @@ three butterflies route the metrics of s xor m0, s xor m1 and s xor m0 xor m1
 to the unit of s. Bit 5 of a mask only selects which half each source unit
 sends, so each butterfly spans 32 positions in five stages.
 
-The backward array is the same module as the forward array. It also gives
-the combine its four candidate sums g + B(k+1, s') of every state s, with
-their flags, through a register.
+The backward array is the same module as the forward array. Through a
+register it also gives the combine, for every state s, the best candidate sum
+g + B(k+1, s') for each value of each bit (b0 = 0, b0 = 1, b1 = 0, b1 = 1),
+with their flags, reusing its own compares. The forward metrics are rebased
+on state 0 on their way into the read register.
+
+Pair 30 goes from the capture register straight to the backward branch
+metrics, and pairs 0 to 2 feed only parity sections, so an input slot holds
+pairs 3 to 29. The channel signs of the information bits travel with the
+combine's data to the output buffer, because the input slot is reused before
+the codeword is sent. The output buffer clips the LLRs as they are written,
+with the CLIP value that the codeword sampled at its start.
 
 4 Interface summary
 ===================
@@ -203,8 +212,10 @@ output and no count.
 Let pair k of a codeword be taken at edge p(k). At 32 units its branch
 metrics are registered at p(k)+1, the low half of section k is computed at
 p(k)+2 and the high half and the update at p(k)+3. At 64 units section k
-updates at p(k)+2. Metrics of boundaries 3 to 30 are written to word k of the
-codeword's bank. Boundaries 1 and 2 are not stored.
+updates at p(k)+2. Metrics of boundaries 3 to 29 are written to word k of the
+codeword's bank. Boundary 30 never goes through the SRAM. At the closest
+spacing it is ready only two edges before section 30 needs it, so the combine
+takes it from the write register. Boundaries 1 and 2 are not stored.
 
 5.2 Backward pass
 -----------------
@@ -242,7 +253,7 @@ Step                                                 32 units       64 units
 Forward branch metrics of pair k registered          p(k)+1         p(k)+1
 Forward low half of section k held                   p(k)+2         none
 Forward update of section k (boundary k+1)           p(k)+3         p(k)+2
-Word k+1 of the bank written (k = 2 to 29)           p(k)+4         p(k)+3
+Word k+1 of the bank written (k = 2 to 28)           p(k)+5         p(k)+4
 Backward branch metrics of pair 30 registered        t+1            t+1
 Pair k replayed into the branch metrics (k <= 29)    t+1+2(30-k)    t+1+(30-k)
 Backward low half of section k held                  t+2+2(30-k)    none
@@ -296,9 +307,9 @@ that starts after codeword n+1 is complete. By section 5.2, t(n+1) is at least
 t(n)+62 (t(n)+31 at 64 units), and the next start follows at least 2 edges
 later (1 at 64 units).
 
-Within a codeword, the last forward write (word 30) lands at edge t+2 when
-the pairs come at the closest spacing, at both sizes. No read of the bank may
-come before edge t+3. The forward metrics of section 3 are read before its
+Within a codeword, the last forward write (word 29) lands at edge p(29)+5 at
+32 units and p(29)+4 at 64 units, that is at t+3 at the closest spacing, and
+the backward pass reads word 29 only after that edge. The forward metrics of section 3 are read before its
 LLRs leave the combine, so every read of codeword n lies between t(n)+3 and
 t(n)+61 (t(n)+33 at 64 units). The proof of reuse then reads as given in the
 following table, with t = t(n).
@@ -306,7 +317,7 @@ following table, with t = t(n).
 ======================================================  ==============  ==============
 Step                                                    32 units        64 units
 ======================================================  ==============  ==============
-Last forward write of codeword n (word 30)              t+2 or earlier  t+2 or earlier
+Last forward write of codeword n (word 29)              t+3 or earlier  t+3 or earlier
 Bank reads of codeword n                                t+3 to t+61     t+3 to t+33
 Last replay from the input slot (pair 3)                t+55            t+28
 Earliest start of the next codeword in that slot        t+64            t+32
@@ -325,10 +336,10 @@ at t(n)+39 or later), so one slot would not be enough. Codeword n+2 writes
 its first LLRs at t(n)+133 or later (t(n)+70), which leaves 42 edges (7 at 64
 units).
 
-The testbench asserts that no SRAM is read and written in one cycle, that no
-bank or slot is written before its last read, that the latency never exceeds
-71 and that the backward array is idle at least 6 cycles a codeword (3 at 64
-units).
+Assertions in the RTL check that no SRAM is read and written in one cycle,
+that no bank or slot is written before its last read and that the backward
+array is idle at least 6 cycles a codeword (3 at 64 units). The testbench
+checks that the latency never exceeds 71.
 
 6 Registers
 ===========
@@ -353,8 +364,9 @@ read 0. An access to any other address gets SLVERR and reads 0.
 The decoder samples CTRL.ENABLE and CLIP once a codeword, at the edge that
 takes its start pair, and the codeword keeps those values to its last output.
 
-CODEWORDS counts up when the last pair of a codeword is sent. CORRECTED adds,
-at each output pair, the number of its two LLRs whose decision differs from
+CODEWORDS counts up at the edge that loads the last pair of a codeword into
+the output register, one edge before the receiver takes it. CORRECTED adds,
+at the edge that loads each output pair, the number of its two LLRs whose decision differs from
 the sign of the clamped channel LLR of the same bit (negative for 1). A clear
 and an increment in the same ``clk`` cycle leave the counter at the
 increment.
