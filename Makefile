@@ -9,6 +9,7 @@ THREADS ?= 8
 
 include tools/synth.mk
 include tools/layout.mk
+include tools/equiv.mk
 
 # -----------------------------------------------------------------------------
 # Content stamps

@@ -1,3 +1,7 @@
+// =============================================================================
+// files.f: synthesis sources of ifec in dependency order
+// =============================================================================
+
 rtl/ifec_clock_gate.sv
 rtl/ifec_sram_64x256.sv
 rtl/ifec_permutation.sv

@@ -1,0 +1,50 @@
+{
+  "top": "ifec",
+  "files": [
+    "rtl/ifec_clock_gate.sv",
+    "rtl/ifec_sram_64x256.sv",
+    "rtl/ifec_permutation.sv",
+    "rtl/ifec_acs_unit.sv",
+    "rtl/ifec_acs_array.sv",
+    "rtl/ifec_branch_metric.sv",
+    "rtl/ifec_input_buffer.sv",
+    "rtl/ifec_metric_store.sv",
+    "rtl/ifec_combine.sv",
+    "rtl/ifec_output_buffer.sv",
+    "rtl/ifec_regs.sv",
+    "rtl/ifec_control.sv",
+    "rtl/ifec.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk",  "period_ns": 1.2048, "target_ns": 1.2048},
+    {"port": "aclk", "period_ns": 2.4096, "target_ns": 2.4096}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [{"port": "aresetn", "active": "low", "sync": true}],
+  "bench": {
+    "top": "ifec_tb",
+    "files": ["tb/ifec_ref_model.sv", "tb/ifec_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=noise",
+      "+test=directed",
+      "+test=contract",
+      "+test=control",
+      "+test=core_reset",
+      "+test=register_reset",
+      "+test=axi",
+      "+test=stress"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/ifec_model.py",
+  "macros": ["fakeram7_64x256"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "period_ns", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
