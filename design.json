@@ -17,34 +17,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk",  "period_ns": 1.2048, "target_ns": 1.2048},
-    {"port": "aclk", "period_ns": 2.4096, "target_ns": 2.4096}
+    {
+      "port": "clk",
+      "period_ns": 1.2048,
+      "target_ns": 1.2048
+    },
+    {
+      "port": "aclk",
+      "period_ns": 2.4096,
+      "target_ns": 2.4096
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "aresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "aresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "ifec_tb",
-    "files": ["tb/ifec_ref_model.sv", "tb/ifec_tb.sv"],
+    "files": [
+      "tb/ifec_ref_model.sv",
+      "tb/ifec_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=noise",
-      "+test=directed",
-      "+test=contract",
-      "+test=control",
-      "+test=core_reset",
-      "+test=register_reset",
-      "+test=axi",
-      "+test=stress"
+      "+test=workload +seed=1",
+      "+test=noise +seed=2",
+      "+test=noise +seed=3",
+      "+test=directed +seed=4",
+      "+test=contract +seed=5",
+      "+test=control +seed=6",
+      "+test=core_reset +seed=7",
+      "+test=register_reset +seed=8",
+      "+test=axi +seed=9",
+      "+test=stress +seed=10",
+      "+test=stress +seed=11",
+      "+test=contract +seed=12"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/ifec_model.py",
-  "macros": ["fakeram7_64x256"],
+  "macros": [
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "period_ns", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "period_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -90,9 +90,9 @@ until ``axi_bready``, and both readies stay low until the response is taken.
 
 Reads and writes run independently. A read and a write of one register that
 meet are ordered by their taking edges: a read taken at or before the write
-edge returns the old value. A counter clear reaches the ``clk`` domain within
-two ``clk`` cycles of the write edge, so a read taken in that window may
-still return the old count.
+edge returns the old value. A counter clear acts at the ``clk`` edge after
+the write edge, so a read taken at the write edge returns the old count and
+one taken at the next ``aclk`` edge returns the cleared count.
 
 3.2 Register map
 ----------------

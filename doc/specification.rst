@@ -363,6 +363,9 @@ read 0. An access to any other address gets SLVERR and reads 0.
 
 The decoder samples CTRL.ENABLE and CLIP once a codeword, at the edge that
 takes its start pair, and the codeword keeps those values to its last output.
+A start pair sees the register as it stood before its edge, so a write at
+edge w applies to starts taken at w+1 or later. CLIP takes bits 4:0 of the
+write data, and a value of 0 there stores 1.
 
 CODEWORDS counts up at the edge that loads the last pair of a codeword into
 the output register, one edge before the receiver takes it. CORRECTED adds,
