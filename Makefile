@@ -35,8 +35,12 @@ STAGE_INPUTS_4_gplace    = $(LAYOUT_COMMON) flow/4_gplace.tcl $(BUILD)/3_scan.od
 STAGE_INPUTS_5_stitch    = $(LAYOUT_COMMON) flow/5_stitch.tcl $(wildcard flow/scan_stitch.tcl) $(BUILD)/4_gplace.odb
 STAGE_INPUTS_6_place     = $(LAYOUT_COMMON) flow/6_place.tcl $(BUILD)/5_stitch.odb
 STAGE_INPUTS_7_groute    = $(LAYOUT_COMMON) flow/7_groute.tcl $(BUILD)/6_place.odb
+STAGE_INPUTS_8_cts       = $(LAYOUT_COMMON) flow/8_cts.tcl $(BUILD)/6_place.odb
+STAGE_INPUTS_9_route     = $(LAYOUT_COMMON) flow/9_route.tcl $(BUILD)/8_cts.odb
+STAGE_INPUTS_10_eco      = $(LAYOUT_COMMON) flow/10_eco.tcl $(BUILD)/9_route.odb
+STAGE_INPUTS_11_final    = $(LAYOUT_COMMON) flow/11_final.tcl $(BUILD)/10_eco.odb
 
-$(foreach stage,2_floorplan 3_scan 4_gplace 5_stitch 6_place 7_groute, \
+$(foreach stage,$(LAYOUT_STAGES), \
   $(eval $(BUILD)/$(stage).hash: $(STAGE_INPUTS_$(stage))))
 
 floorplan: $(BUILD)/2_floorplan.odb
@@ -45,6 +49,36 @@ gplace:    $(BUILD)/4_gplace.odb
 stitch:    $(BUILD)/5_stitch.odb
 place:     $(BUILD)/6_place.odb
 groute:    $(BUILD)/7_groute.odb
+cts:       $(BUILD)/8_cts.odb
+route:     $(BUILD)/9_route.odb
+eco:       $(BUILD)/10_eco.odb
+final:     $(BUILD)/11_final.odb
+gds:       $(BUILD)/11_final.gds
+
+# -----------------------------------------------------------------------------
+# GDS
+# -----------------------------------------------------------------------------
+
+ASAP7    = $(FLOW_HOME)/platforms/asap7
+KIT_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef \
+           $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+           $(ASAP7)/lef/fakeram7_64x256.lef
+KIT_GDS  = $(foreach vt,R L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# The technology file names its LEFs relative to the DEF's folder, and KLayout
+# drops the signal vias without an error when streaming from anywhere else
+$(BUILD)/klayout.lyt: $(ASAP7)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(KIT_LEFS) --reference-dir $(BUILD)
+
+# The kit has no layout for the SRAM, so its cell is left empty as a black box
+$(BUILD)/11_final.gds: $(BUILD)/11_final.def $(BUILD)/klayout.lyt
+	cd $(BUILD) && GDS_ALLOW_EMPTY='fakeram7_64x256' klayout -zz \
+	  -rd design_name=ifec -rd in_def=11_final.def -rd in_files="$(KIT_GDS)" \
+	  -rd seal_file= -rd layer_map= -rd tech_file=klayout.lyt -rd out_file=11_final.gds \
+	  -r $(FLOW_HOME)/util/def2stream.py > logs/11_gds.log 2>&1 \
+	  || { tail -20 logs/11_gds.log; rm -f 11_final.gds; exit 1; }
+	@grep -h -e ERROR -e 'ignored' $(BUILD)/logs/11_gds.log || true
 
 # -----------------------------------------------------------------------------
 # Picture and floorplan check
@@ -56,9 +90,33 @@ doc/layout.png: $(BUILD)/6_place.def flow/picture.tcl
 
 picture: doc/layout.png
 
-check-floorplan: $(BUILD)/6_place.def
+FLOORPLAN_DEF ?= $(BUILD)/6_place.def
+
+check-floorplan: $(FLOORPLAN_DEF)
 	BUILD=$(BUILD) DEF=$< openroad -no_init -exit scripts/check_floorplan.tcl
+
+# -----------------------------------------------------------------------------
+# Clock tree check
+# -----------------------------------------------------------------------------
+
+# Skew and insertion delay of the final trees, on the routed parasitics
+CLOCK_DEF  ?= $(BUILD)/11_final.def
+CLOCK_SPEF ?= $(BUILD)/10_eco.spef
+
+clock-skew: $(CLOCK_DEF)
+	BUILD=$(BUILD) DEF=$(CLOCK_DEF) SPEF=$(CLOCK_SPEF) $(LAYOUT_SHELL) scripts/clock_skew.tcl \
+	  > $(BUILD)/logs/clock_skew.log 2>&1 \
+	  || { sed -n '/^Clock tree check/,$$p' $(BUILD)/logs/clock_skew.log; exit 1; }
+	@sed -n '/^Clock tree check/,$$p' $(BUILD)/logs/clock_skew.log
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+ci:
+	scripts/ci.sh
 
 signoff:
 
-.PHONY: floorplan scan gplace stitch place groute picture check-floorplan signoff
+.PHONY: floorplan scan gplace stitch place groute cts route eco final gds picture \
+        check-floorplan clock-skew ci signoff

@@ -72,14 +72,14 @@ set group_width [expr {2 * $sram_width + $sram_channel}]
 set west_x      [snap [expr {($core_x0 + $core_x1 - $group_width) / 2}] $sram_grid]
 set east_x      [snap [expr {$west_x + $sram_width + $sram_channel}] $sram_grid]
 set sram_x1     [expr {$east_x + $sram_width}]
-set sram_y1     [expr {$core_y0 + 2 * $sram_height}]
+set sram_y1     [expr {$core_y0 + 2 * $sram_height + $sram_gap}]
 
 # The west column is mirrored so that both columns face their pins into the channel
 set sram_places [dict create \
     u_bank0_low  [list $west_x $core_y0 MY] \
-    u_bank0_high [list $west_x [expr {$core_y0 + $sram_height}] MY] \
+    u_bank0_high [list $west_x [expr {$core_y0 + $sram_height + $sram_gap}] MY] \
     u_bank1_low  [list $east_x $core_y0 R0] \
-    u_bank1_high [list $east_x [expr {$core_y0 + $sram_height}] R0]]
+    u_bank1_high [list $east_x [expr {$core_y0 + $sram_height + $sram_gap}] R0]]
 
 foreach inst $srams {
     set name [$inst getName]

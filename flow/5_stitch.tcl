@@ -11,4 +11,5 @@ if {[file exists flow/scan_stitch.tcl]} {
     puts "no flow/scan_stitch.tcl, chains left unstitched"
 }
 
-save_stage 5_stitch
+save_stage 5_stitch 1
+write_verilog $build/5_stitch.v

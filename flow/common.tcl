@@ -34,6 +34,29 @@ proc open_stage {name} {
     set_routing_layers -signal $::signal_bottom-$::signal_top -clock $::clock_bottom-$::signal_top
 }
 
+# Slow and fast corners together, for the stages from the clock tree on
+proc open_stage_corners {name} {
+    global build corners slow_libs fast_libs
+    define_corners {*}$corners
+    foreach lib $slow_libs {
+        read_liberty -corner [lindex $corners 0] $lib
+    }
+    foreach lib $fast_libs {
+        read_liberty -corner [lindex $corners 1] $lib
+    }
+    read_db $build/$name.odb
+    set_stage_timing
+    set_routing_layers -signal $::signal_bottom-$::signal_top -clock $::clock_bottom-$::signal_top
+}
+
+# Propagated clocks and port budgets against the built tree
+proc set_built_clocks {} {
+    global sdc_file
+    set ::clock_tree_built 1
+    read_sdc $sdc_file
+    set_propagated_clock [all_clocks]
+}
+
 proc save_stage {name {with_def 0}} {
     global build
     write_db $build/$name.odb
@@ -102,4 +125,47 @@ proc report_stage_timing {name} {
             puts [format "ACS %-8s loop slack %.1f ps" $label [get_property [lindex $path 0] slack]]
         }
     }
+}
+
+# Worst setup and hold slack over both corners
+proc worst_slacks {} {
+    set setup [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] slack]
+    set hold  [get_property [lindex [find_timing_paths -path_delay min -sort_by_slack] 0] slack]
+    return [list $setup $hold]
+}
+
+# Worst slack, failing endpoints and their total, each corner on its own
+proc report_corner_timing {name} {
+    global build corners
+    set report $build/reports/$name.corners.rpt
+    set lines {}
+    foreach corner $corners {
+        foreach {check delay} {setup max hold min} {
+            set paths [find_timing_paths -path_delay $delay -scenes $corner \
+                -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+            set total 0.0
+            foreach path $paths {
+                set total [expr {$total + [get_property $path slack]}]
+            }
+            set worst [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack]
+            set slack [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : 0.0}]
+            lappend lines [format "corner %-3s %-5s worst %8.1f ps  failing %5d  total %9.1f ps" \
+                $corner $check $slack [llength $paths] $total]
+        }
+    }
+    set channel [open $report w]
+    puts $channel [join $lines \n]
+    close $channel
+    puts [join $lines \n]
+}
+
+# Markers that the router left in its report
+proc router_markers {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set channel [open $report]
+    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+    return $markers
 }

@@ -30,6 +30,10 @@ foreach vt {RVT LVT SLVT} {
 }
 lappend slow_libs $platform/lib/NLDM/fakeram7_64x256.lib
 
+# The SRAM has a typical view only, so both corners read that one
+set fast_libs     [string map {_SS_ _FF_} $slow_libs]
+set corners       {ss ff}
+
 set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 
 # -----------------------------------------------------------------------------
@@ -44,6 +48,10 @@ set site          asap7sc7p5t
 set sram_master   fakeram7_64x256
 set sram_channel  20.0
 set sram_halo     2.16
+
+# Abutted macros put the upper one's lowest M4 pin 48 nm from the lower one's
+# obstruction, which breaks M4 spacing, so the columns are split by this gap
+set sram_gap      0.864
 set sram_grid     0.432
 
 set tap_master    TAPCELL_ASAP7_75t_R
@@ -109,3 +117,45 @@ set setup_margin    0.0
 
 set max_utilization 0.56
 set scan_chains     16
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+set clock_layer     M5
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# A limit at SS, which leaves the clock pins near 40 ps at TT
+set clock_max_slew  50.0
+
+set sram_clock_pin  clk
+set sram_clock_tap  3
+set sram_buffer     BUFx12f_ASAP7_75t_L
+set delay_buffer    BUFx4_ASAP7_75t_L
+set balance_limit   16
+set hold_margin     10.0
+set hold_cells      {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# Options of the tree builder that OpenROAD lacks come from the make include
+set cts_args        [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : {}}]
+
+# -----------------------------------------------------------------------------
+# Route
+# -----------------------------------------------------------------------------
+
+set route_iterations 64
+
+# -----------------------------------------------------------------------------
+# ECO
+# -----------------------------------------------------------------------------
+
+set eco_rounds      2
+set eco_hold_margin 5.0
+
+# -----------------------------------------------------------------------------
+# Final
+# -----------------------------------------------------------------------------
+
+set fill_cells      {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L
+                     FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -14,8 +14,8 @@ related_clocks = [["clk", "aclk"]]
 
 [files]
 synth = "build/ifec/1_synth.v"
-def   = "build/ifec/6_final.def"
-gds   = "build/ifec/6_final.gds"
+def   = "build/ifec/11_final.def"
+gds   = "build/ifec/11_final.gds"
 
 [[macro]]
 name  = "fakeram7_64x256"

@@ -1,0 +1,144 @@
+# =============================================================================
+# clock_skew.tcl: clock skew and insertion delay at SS and FF
+# =============================================================================
+
+source flow/config.tcl
+
+define_corners {*}$corners
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+foreach lib $slow_libs {
+    read_liberty -corner [lindex $corners 0] $lib
+}
+foreach lib $fast_libs {
+    read_liberty -corner [lindex $corners 1] $lib
+}
+read_def $::env(DEF)
+
+# Port budgets play no part here, so the SDC is read as before the tree
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_layer
+
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    foreach corner $corners {
+        read_spef -corner $corner $::env(SPEF)
+    }
+    set parasitics "SPEF $::env(SPEF)"
+} else {
+    estimate_parasitics -placement
+    set parasitics "estimated from placement"
+}
+
+# -----------------------------------------------------------------------------
+# Sinks
+# -----------------------------------------------------------------------------
+
+# Register and macro clock pins of a clock. Clock gates pass the clock on and
+# are no sinks.
+proc clock_sinks {clock} {
+    set sinks {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set outputs [get_pins -of_objects [$pin instance] -filter "direction == output"]
+        if {1 in [lmap output $outputs {sta::is_clock $output}]} {
+            continue
+        }
+        lappend sinks $pin
+    }
+    return $sinks
+}
+
+# Late arrival of the rising clock edge at a pin
+proc rise_arrival {pin clock corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+    set head "($clock ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] \
+            %f:%f early late] != 2} {
+        return {}
+    }
+    return $late
+}
+
+# -----------------------------------------------------------------------------
+# Figures
+# -----------------------------------------------------------------------------
+
+puts "Clock tree check of $::env(DEF), parasitics $parasitics"
+puts [format "%-6s %-6s %-9s %6s %9s %9s %9s %9s" \
+    clock corner sinks count "min ps" "mean ps" "max ps" "skew ps"]
+
+set failures {}
+set means [dict create]
+foreach clock [lmap clock [all_clocks] {get_name $clock}] {
+    set source [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
+    set groups [dict create registers {} macros {}]
+
+    # A sink on the port net itself means that no tree was built
+    set direct 0
+    foreach pin [clock_sinks $clock] {
+        set net [get_nets -of_objects $pin]
+        if {[llength [get_ports -quiet -of_objects $net]] > 0} {
+            incr direct
+        }
+        set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+        if {[[$inst getMaster] isBlock]} {
+            dict lappend groups macros $pin
+        } else {
+            dict lappend groups registers $pin
+        }
+    }
+    if {[llength [dict get $groups registers]] == 0} {
+        lappend failures "$clock has no register sinks"
+        continue
+    }
+    if {$direct > 0} {
+        lappend failures "$clock has no tree: $direct sinks hang on the port $source"
+    }
+
+    foreach corner $corners {
+        dict for {kind pins} $groups {
+            if {[llength $pins] == 0} {
+                continue
+            }
+            set arrivals {}
+            foreach pin $pins {
+                set arrival [rise_arrival $pin $clock $corner]
+                if {$arrival ne ""} {
+                    lappend arrivals $arrival
+                }
+            }
+            if {[llength $arrivals] == 0} {
+                lappend failures "$clock has no arrivals at its $kind at $corner"
+                continue
+            }
+            set low  [tcl::mathfunc::min {*}$arrivals]
+            set high [tcl::mathfunc::max {*}$arrivals]
+            set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+            if {$kind eq "registers"} {
+                dict set means $corner $clock $mean
+            }
+            puts [format "%-6s %-6s %-9s %6d %9.1f %9.1f %9.1f %9.1f" \
+                $clock $corner $kind [llength $pins] $low $mean $high [expr {$high - $low}]]
+        }
+    }
+}
+
+# Both clocks rise together at the block pins, so their trees are compared
+dict for {corner clocks} $means {
+    if {[dict exists $clocks clk] && [dict exists $clocks aclk]} {
+        puts [format "aclk - clk mean register arrival at %s: %.1f ps" $corner \
+            [expr {[dict get $clocks aclk] - [dict get $clocks clk]}]]
+    }
+}
+
+if {[llength $failures] > 0} {
+    foreach failure $failures {
+        puts "FAIL: $failure"
+    }
+    exit 1
+}
+puts "PASS: every clock has a built tree"
