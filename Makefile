@@ -110,6 +110,22 @@ clock-skew: $(CLOCK_DEF)
 	@sed -n '/^Clock tree check/,$$p' $(BUILD)/logs/clock_skew.log
 
 # -----------------------------------------------------------------------------
+# Reset simulation and Vt mix
+# -----------------------------------------------------------------------------
+
+RESET_NETLIST ?= $(BUILD)/1_synth.v
+VT_MIX_INPUT  ?= $(BUILD)/11_final.v
+
+reset-sim:
+	BUILD=$(BUILD) tools/reset_sim.sh rtl/files.f
+
+reset-sim-netlist: $(RESET_NETLIST)
+	BUILD=$(BUILD) tools/reset_sim.sh $<
+
+vt-mix: $(VT_MIX_INPUT)
+	tclsh scripts/vt_mix.tcl $<
+
+# -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
 
@@ -119,4 +135,4 @@ ci:
 signoff:
 
 .PHONY: floorplan scan gplace stitch place groute cts route eco final gds picture \
-        check-floorplan clock-skew ci signoff
+        check-floorplan clock-skew reset-sim reset-sim-netlist vt-mix ci signoff

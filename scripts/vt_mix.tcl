@@ -31,9 +31,17 @@ proc give_up {message} {
 set masters {}
 
 if {[string match *.def $path]} {
-    if {![regexp {\nCOMPONENTS\s+(\d+)\s*;(.*?)\nEND COMPONENTS} $text -> declared section]} {
+    set start [string first "\nCOMPONENTS " $text]
+    set end   [string first "\nEND COMPONENTS" $text]
+    if {$start < 0 || $end < $start} {
         give_up "no COMPONENTS section in $path"
     }
+    set section [string range $text $start+1 $end]
+    set header  [string first ";" $section]
+    if {![regexp {^COMPONENTS\s+(\d+)\s*$} [string range $section 0 $header-1] -> declared]} {
+        give_up "unparsed COMPONENTS line in $path"
+    }
+    set section [string range $section $header+1 end]
     foreach statement [split $section ";"] {
         set statement [string trim $statement]
         if {$statement eq ""} {

@@ -46,6 +46,30 @@ stage  = "layout"
 reason = "the layout flow swaps in scan flops and stitches the chains after the first global placement"
 
 # -----------------------------------------------------------------------------
+# Netlist structure
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = [
+    "axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]",
+    "axi_wdata[5]", "axi_wdata[6]", "axi_wdata[7]", "axi_wdata[8]",
+    "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]",
+    "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]",
+    "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]",
+    "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]",
+    "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]",
+    "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[1]",
+    "axi_wstrb[2]", "axi_wstrb[3]",
+]
+reason = "registers are word aligned and at most five bits wide, and only the strobe of byte 0 matters"
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers only OKAY (0) or SLVERR (2), so bit 0 of each response is always 0"
+
+# -----------------------------------------------------------------------------
 # Power
 # -----------------------------------------------------------------------------
 
