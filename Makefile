@@ -84,9 +84,11 @@ $(BUILD)/11_final.gds: $(BUILD)/11_final.def $(BUILD)/klayout.lyt
 # Picture and floorplan check
 # -----------------------------------------------------------------------------
 
-doc/layout.png: $(BUILD)/6_place.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$@ openroad -no_init -exit flow/picture.tcl \
-	  > $(BUILD)/logs/picture.log 2>&1
+# Cells coloured by region, on the final placement
+PICTURE_DEF ?= $(BUILD)/11_final.def
+
+doc/layout.png: $(PICTURE_DEF) scripts/layout_picture.py
+	python3 scripts/layout_picture.py $< $@ $(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(KIT_LEFS)))
 
 picture: doc/layout.png
 
