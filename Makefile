@@ -134,7 +134,9 @@ vt-mix: $(VT_MIX_INPUT)
 ci:
 	scripts/ci.sh
 
-signoff:
+# Rebuilds to GDS and the hand-off views, then signs off
+signoff: gds views
+	scripts/signoff.sh
 
 .PHONY: floorplan scan gplace stitch place groute cts route eco final gds picture \
         check-floorplan clock-skew reset-sim reset-sim-netlist vt-mix ci signoff
