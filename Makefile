@@ -81,6 +81,40 @@ $(BUILD)/11_final.gds: $(BUILD)/11_final.def $(BUILD)/klayout.lyt
 	@grep -h -e ERROR -e 'ignored' $(BUILD)/logs/11_gds.log || true
 
 # -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+VIEWS      = $(BUILD)/views
+VIEW_FILES = $(addprefix $(VIEWS)/ifec,.lef _ss.lib _ff.lib .v .spef .sdc _shift.sdc .gds)
+
+STAGE_INPUTS_12_abstract = $(LAYOUT_COMMON) flow/12_abstract.tcl $(BUILD)/11_final.odb
+STAGE_INPUTS_12_model    = $(LAYOUT_COMMON) flow/12_model.tcl $(BUILD)/11_final.odb $(BUILD)/10_eco.spef
+STAGE_INPUTS_12_sdc      = $(LAYOUT_COMMON) flow/12_sdc.tcl constraints/shift.sdc \
+                           $(BUILD)/11_final.odb $(BUILD)/10_eco.spef
+
+$(foreach stage,12_abstract 12_model 12_sdc, \
+  $(eval $(BUILD)/$(stage).hash: $(STAGE_INPUTS_$(stage))))
+
+$(BUILD)/10_eco.spef: $(BUILD)/10_eco.odb ;
+
+$(VIEWS)/ifec.v: $(BUILD)/11_final.v
+$(VIEWS)/ifec.spef: $(BUILD)/10_eco.spef
+$(VIEWS)/ifec.gds: $(BUILD)/11_final.gds
+$(VIEWS)/ifec.v $(VIEWS)/ifec.spef $(VIEWS)/ifec.gds:
+	@mkdir -p $(@D)
+	cp $< $@
+
+views handoff: $(VIEW_FILES)
+	@ls -l $(VIEW_FILES)
+
+# The lane tracks and the pins of an abstract, against the routed DEF
+HANDOFF_LEF ?= $(VIEWS)/ifec.lef
+
+check-lef: $(HANDOFF_LEF) $(BUILD)/11_final.def
+	python3 scripts/check_lef.py --lef $(HANDOFF_LEF) --def $(BUILD)/11_final.def \
+	  --tech-lef $(ASAP7)/lef/asap7_tech_1x_201209.lef
+
+# -----------------------------------------------------------------------------
 # Picture and floorplan check
 # -----------------------------------------------------------------------------
 

@@ -102,8 +102,12 @@ block's timing.
 
 The block routes signals on M1 to M7 and uses M8 and M9 for power only.
 Every third M7 track over the whole block is left free for the lane buses
-that cross the slice array. The LEF obstructs only the M7 tracks that the
-block uses, so the chip router can use the free tracks and no others.
+that cross the slice array. These are the first M7 track of the block, at
+x = 0.016 um, and every third track after it, at a pitch of 0.192 um. The
+LEF obstructs every layer from M1 to M9 over the whole block, except that on
+M7 each free track is left open over its width and the M7 spacing on either
+side. The chip router can therefore use the free tracks and no others, and
+a chip wire on one of them clears every shape of the block.
 
 7 Power
 =======
@@ -118,18 +122,31 @@ supply tolerance to its own grid, up to those pins.
 8 Hand-off views
 ================
 
-The block is handed over in the views given in the following table.
+The views are built from the final database into ``build/ifec/views/`` by
+``make views``, and ``make check-lef`` checks the LEF against the routed
+layout and the free M7 tracks. The files are given in the following table.
 
-=========  =====================================================================
-View       Content
-=========  =====================================================================
-GDS        Full layout with the standard cells and macros merged in
-LEF        Outline, pins, M9 supply straps, obstructions on the tracks in use
-Liberty    Timing model of the block at SS 0.63 V 100 C and at FF
-Netlist    Verilog of the routed block
-SPEF       Parasitics of the routed block
-SDC        Constraints of modes ``func`` and ``shift``
-=========  =====================================================================
+==================  ============================================================
+File                Content
+==================  ============================================================
+``ifec.gds``        Full layout with the standard cells merged in
+``ifec.lef``        Outline, pins, M9 supply straps and obstructions
+``ifec_ss.lib``     Timing model at SS 0.63 V 100 C
+``ifec_ff.lib``     Timing model at FF 0.77 V 0 C
+``ifec.v``          Verilog of the routed block, without fill and tap cells
+``ifec.spef``       Parasitics of the routed block, used at both corners
+``ifec.sdc``        Constraints of mode ``func`` as applied to the layout
+``ifec_shift.sdc``  Constraints of mode ``shift`` as applied to the layout
+==================  ============================================================
+
+Each timing model is written with its own corner alone loaded, from the
+routed parasitics and the functional constraints without the input drivers,
+so that no arc contains the driver of a port. Input setup and hold and the
+output delays count from the clock pins, and contain the block's clock
+insertion delay. The setup and hold values already contain the block's
+derates. The output delays and the clock tree delays contain none, so chip
+timing must derate the cell delays of ``ifec`` as it does its own, and must
+not derate its checks.
 
 The SRAM macro has a typical-only timing model, derated by 10% in the block,
 and every timing figure of the block that passes through an SRAM is an

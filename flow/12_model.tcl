@@ -1,0 +1,52 @@
+# =============================================================================
+# 12_model.tcl: Liberty timing model of one corner
+# =============================================================================
+
+source flow/config.tcl
+
+set corner $::env(CORNER)
+
+# -----------------------------------------------------------------------------
+# One corner only
+# -----------------------------------------------------------------------------
+
+# Each model is written in a session of its own. With both corners loaded the
+# fast model takes the slow clock-to-output figures, which hides hold at the top.
+set libs [dict get [dict create ss $slow_libs ff $fast_libs] $corner]
+foreach lib $libs {
+    read_liberty $lib
+}
+read_db $build/11_final.odb
+read_spef $build/10_eco.spef
+
+# -----------------------------------------------------------------------------
+# Constraints without input drivers
+# -----------------------------------------------------------------------------
+
+# The model would count the driver of the clock port into every arc, so the
+# set_driving_cell lines are left out of a run-time copy of the constraints
+set channel [open $sdc_file]
+set lines [split [read $channel] \n]
+close $channel
+set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}]
+puts "model constraints: [expr {[llength $lines] - [llength $kept]}] driver lines left out"
+
+set model_sdc $build/12_model_$corner.sdc
+set channel [open $model_sdc w]
+puts -nonewline $channel [join $kept \n]
+close $channel
+
+set ::clock_tree_built 1
+read_sdc $model_sdc
+set_propagated_clock [all_clocks]
+
+# -----------------------------------------------------------------------------
+# Model
+# -----------------------------------------------------------------------------
+
+set views $build/views
+file mkdir $views
+report_worst_slack -max
+report_worst_slack -min
+write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+puts "model $corner written: $views/${design}_$corner.lib"

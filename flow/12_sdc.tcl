@@ -1,0 +1,42 @@
+# =============================================================================
+# 12_sdc.tcl: constraints of one mode as applied to the layout
+# =============================================================================
+
+source flow/config.tcl
+
+set mode $::env(MODE)
+
+# -----------------------------------------------------------------------------
+# Routed block at both corners
+# -----------------------------------------------------------------------------
+
+define_corners {*}$corners
+foreach lib $slow_libs {
+    read_liberty -corner [lindex $corners 0] $lib
+}
+foreach lib $fast_libs {
+    read_liberty -corner [lindex $corners 1] $lib
+}
+read_db $build/11_final.odb
+foreach corner $corners {
+    read_spef -corner $corner $build/10_eco.spef
+}
+
+# -----------------------------------------------------------------------------
+# Constraints
+# -----------------------------------------------------------------------------
+
+# The port budgets count from the mean clock arrival at the registers of the
+# built tree, and the written file holds the reference pins that were chosen
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+
+report_worst_slack -max
+report_worst_slack -min
+
+set views $build/views
+file mkdir $views
+set out [expr {$mode eq "func" ? "$views/$design.sdc" : "$views/${design}_$mode.sdc"}]
+write_sdc -digits 2 $out
+puts "constraints of mode $mode written: $out"
