@@ -16,7 +16,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # Outline
 # -----------------------------------------------------------------------------
 
-# Standard cells and macros of the netlist fill the core at $utilization
+# The outline is frozen; the netlist's own fill is printed for the record
 set cell_area  0.0
 set sram_area  0.0
 foreach inst [$block getInsts] {
@@ -28,13 +28,11 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area   [expr {($cell_area + $sram_area) / $utilization}]
-set row_height  0.270
-set site_width  0.054
-set core_height [expr {$row_height * ceil(sqrt($core_area / $aspect) / $row_height)}]
-set core_width  [expr {$site_width * ceil($aspect * $core_height / $site_width)}]
-puts [format "outline: cells %.0f um2, SRAMs %.0f um2, core %.3f x %.3f um" \
-    $cell_area $sram_area $core_width $core_height]
+set core_width  [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+puts [format "outline: cells %.0f um2, SRAMs %.0f um2, core %.3f x %.3f um, %.1f%% full" \
+    $cell_area $sram_area $core_width $core_height \
+    [expr {100 * ($cell_area + $sram_area) / ($core_width * $core_height)}]]
 
 set core_x0 $core_margin
 set core_y0 $core_margin
@@ -283,8 +281,8 @@ set m7_space  [$m7 getSpacing]
 source flow/pdn.tcl
 
 # Every third M7 track belongs to the lane buses over the slice array. The
-# blockages are drawn after the grid because pdngen drops every via stack that
-# comes near one; the M5 phase keeps the stacks clear, which is checked here.
+# blockages are drawn after the grid because pdngen drops every via that comes
+# near one; the strap phase keeps the grid clear, which is checked here.
 set die_top   [expr {round($die_y1 * $dbu)}]
 set die_right [expr {round($die_x1 * $dbu)}]
 set step      [expr {$reserved_every * $m7_pitch}]
@@ -301,7 +299,12 @@ foreach net {VDD VSS} {
         foreach sbox [$swire getWires] {
             if {![$sbox isVia] || [$sbox getBlockVia] eq "NULL"} {
                 if {[$sbox getTechLayer] eq $m7} {
-                    incr clashes
+                    incr stacks
+                    set x0 [expr {[$sbox xMin] - $m7_space - $m7_half - $m7_x}]
+                    set x1 [expr {[$sbox xMax] + $m7_space + $m7_half - $m7_x}]
+                    if {(floor(double($x0) / $step) + 1) * $step < $x1} {
+                        incr clashes
+                    }
                 }
                 continue
             }

@@ -9,6 +9,9 @@ open_stage 5_stitch
 # Repair
 # -----------------------------------------------------------------------------
 
+# Every switching port gets a buffer beside its pin
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin

@@ -26,6 +26,7 @@ if {$reserved == 0} {
 # -----------------------------------------------------------------------------
 
 set_global_routing_layer_adjustment $signal_bottom-$signal_top $grt_adjustment
+set_global_routing_layer_adjustment M6 $grt_adjustment_m6
 global_route -verbose -congestion_report_file $build/reports/9_route.congestion.rpt
 
 estimate_parasitics -global_routing

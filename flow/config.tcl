@@ -40,9 +40,14 @@ set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 # Floorplan
 # -----------------------------------------------------------------------------
 
+# Outline frozen with the RTL: a die 1.25 times as wide as tall, whose core
+# the scan-inserted netlist (6,336.2 um2 of cells) and the SRAMs (6,224.4 um2)
+# fill to 46%, rounded to whole rows and sites
 set utilization   0.46
 set aspect        1.25
 set core_margin   2.16
+set die_width     189.702
+set die_height    151.740
 set site          asap7sc7p5t
 
 set sram_master   fakeram7_64x256
@@ -90,6 +95,10 @@ set reserved_layer  M7
 set reserved_every  3
 set grt_adjustment  0.25
 
+# M6 is the only horizontal layer over the SRAM columns, so it carries the
+# forward write data across the west column and needs no pin-access reserve
+set grt_adjustment_m6 0.10
+
 # -----------------------------------------------------------------------------
 # Power grid
 # -----------------------------------------------------------------------------
@@ -99,6 +108,7 @@ set m5_width        0.12
 set m5_pitch        5.376
 set m6_width        0.288
 set m6_pitch        5.4
+set m7_strap_width  0.032
 set mesh_width      1.6
 set mesh_pitch      21.6
 set m8_resistance   8.4e-3

@@ -11,19 +11,26 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-# M5 straps are centred between two reserved M7 tracks, so that their via stacks
-# to M8 land on free tracks; the pitch is a whole number of reservation periods
+# M5 straps are centred between two reserved M7 tracks; the pitch is a whole
+# number of reservation periods
 set period    [expr {$reserved_every * $m7_pitch / double($dbu)}]
 set m5_centre [expr {($m7_x + 1.5 * $m7_pitch) / double($dbu)}]
 set m5_offset [expr {fmod($m5_centre - $core_x0, $period) + $period}]
 add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -offset 0.513
+
+# M7 straps are single tracks on the first free track after a reserved one,
+# because a wider strap would reach into the lane reservation
+set m7_centre [expr {($m7_x + $m7_pitch) / double($dbu)}]
+set m7_offset [expr {fmod($m7_centre - $core_x0, $period) + 2 * $period}]
+add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -pitch $m5_pitch -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -min_width_layers M7
+add_pdn_connect -grid core -layers {M6 M7}
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM supply pins run on M4 and are reached from the M5 straps

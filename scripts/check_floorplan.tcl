@@ -31,6 +31,17 @@ proc um {value} {
 }
 
 # -----------------------------------------------------------------------------
+# Outline
+# -----------------------------------------------------------------------------
+
+set die_w [um [$die dx]]
+set die_h [um [$die dy]]
+verdict [expr {abs($die_w - $die_width) < 0.001 && abs($die_h - $die_height) < 0.001}] outline \
+    [format "die %.3f x %.3f um, frozen at %.3f x %.3f um" $die_w $die_h $die_width $die_height]
+verdict [expr {abs($die_w / $die_h - $aspect) < 0.005}] aspect \
+    [format "%.4f wide to tall, %.2f specified" [expr {$die_w / $die_h}] $aspect]
+
+# -----------------------------------------------------------------------------
 # Utilization
 # -----------------------------------------------------------------------------
 

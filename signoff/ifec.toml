@@ -46,6 +46,19 @@ stage  = "layout"
 reason = "the layout flow swaps in scan flops and stitches the chains after the first global placement"
 
 # -----------------------------------------------------------------------------
+# Scan ports in functional mode
+# -----------------------------------------------------------------------------
+
+# The specification budgets the scan ports only in shift mode. In func they
+# stay timed against clk with the stream budgets of their edge neighbours, so
+# that no endpoint is left unconstrained
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.48]
+output_ns = [0.0, 0.54]
+
+# -----------------------------------------------------------------------------
 # Netlist structure
 # -----------------------------------------------------------------------------
 
@@ -74,4 +87,4 @@ reason = "the slave answers only OKAY (0) or SLVERR (2), so bit 0 of each respon
 # -----------------------------------------------------------------------------
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
