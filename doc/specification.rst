@@ -409,22 +409,31 @@ after the first global placement.
 9.1 Outline
 -----------
 
-The core is a rectangle 1.25 times as wide as tall. Its area is set at RTL
-freeze so that the standard cells of the scan-inserted netlist and the four
-macros fill 46% of it, and the outline is never grown after that. For a core
-area A the height is the square root of A/1.25.
+The RTL is frozen as of commit 16392c2, which fixed the outline. A later RTL
+change needs a reason from a report, a review or a failing test, and the
+outline is never grown. The die is a rectangle 1.25 times as wide as tall,
+with a core margin of 2.16 um on every side, and its area is set so that the
+standard cells of the scan-inserted netlist and the four macros fill 46% of
+the core. The derivation is given in the following table.
 
-Until the freeze the floorplan is sized from the estimate in the following
-table. The measured cell area replaces it at the freeze.
+=============================================  ==============================
+Item                                           Value
+=============================================  ==============================
+Standard cells of the scan-inserted netlist    6,336.2 um2 (41,140 cells)
+SRAM, four macros of 33.25 x 46.8 um           6,224.4 um2
+Core area at 46%                               27,306 um2
+Die height H, from (1.25 H - 4.32)(H - 4.32)   151.69 um
+Core rounded to 546 rows and 3,433 sites       185.382 x 147.420 um
+Die                                            189.702 x 151.740 um
+Die area                                       28,785 um2
+Aspect ratio of the die                        1.2502
+Starting utilization of the core               45.96%
+=============================================  ==============================
 
-======================================  =====================================
-Item                                    Estimate
-======================================  =====================================
-Standard cells (scan flip-flops 2,200)  8,000 to 10,500 um2
-SRAM, four macros of 33.25 x 46.8 um    6,224 um2
-Core at 46% utilization                 31,000 to 36,000 um2
-Core width x height                     197 x 157 to 213 x 171 um
-======================================  =====================================
+The cell area came in under the plan's estimate of 8,000 to 10,500 um2,
+because the netlist has fewer flip-flops and adders than that estimate
+assumed, so the core is smaller than the 31,000 to 36,000 um2 first
+expected.
 
 9.2 Regions
 -----------

@@ -32,8 +32,8 @@ check() {
 
 # Model and function
 check "model tests" python3 model/test_ifec_model.py
-check "lock design bench mutants" \
-    signoff run signoff/ifec.toml --only lock,design,bench,mutants -j "$THREADS" \
+check "lock design bench coverage mutants" \
+    signoff run signoff/ifec.toml --only lock,design,bench,coverage,mutants -j "$THREADS" \
     --out build/signoff/ci_function
 
 # Flow through global placement and stitch
