@@ -32,7 +32,7 @@ check() {
 }
 
 # Sign-off command; OPEN counts as a pass only when every miss is pending
-check "signoff" signoff run signoff/ifec.toml -j "$THREADS" --out "$OUT"
+check "signoff" signoff run signoff/ifec.toml -j "$THREADS" --out "$OUT" ${SIGNOFF_ARGS:-}
 
 # Own checks on the final netlist and layout
 check "scan shift" scripts/scan_shift_sim.tcl $BUILD/11_final.v $BUILD/scan_chains.txt
