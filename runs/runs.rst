@@ -1,0 +1,21 @@
+.. ============================================================================
+.. runs.rst: table of layout runs
+.. ============================================================================
+
+Runs
+====
+
+Every run that decided something is listed in the following table. Slacks
+are at SS with 5% derates and the specification's uncertainty, in ps, and
+hold is at FF once the clock trees are built (ideal clocks before). Overflow
+is in tracks at global route. DRC counts the sign-off deck's markers where
+sign-off ran, otherwise the router's.
+
+=====  ===========================  ========  ======  ======  ======  ========  ===  ==========
+Run    Stage reached                Commit    WNS     TNS     Hold    Overflow  DRC  Cell area
+=====  ===========================  ========  ======  ======  ======  ========  ===  ==========
+R01    synthesis                    ba3de61   +1      0       n/a     n/a       n/a  5,860 um2
+R02    global route                 be07277   +38.5   0       -5.2    114       n/a  6,788 um2
+R03    sign-off                     db5b172   +55.1   0       +7.0    114       136  6,798 um2
+R04    views                        16392c2   +49.3   0       +10.9   12        0    6,948 um2
+=====  ===========================  ========  ======  ======  ======  ========  ===  ==========
