@@ -47,7 +47,9 @@
       "tb/ifec_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/decode_vectors.hex"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",

@@ -22,6 +22,10 @@ module ifec_tb;
   localparam int RING_SIZE     = 4;
   localparam int MAX_EDGES     = 1 << 17;
   localparam int CLEAR_CHOICES = 3;
+  localparam int VECTOR_LIMIT  = 64;
+  localparam int VECTOR_BITS   = 712;
+  localparam int VECTOR_CLIP   = 456;
+  localparam int VECTOR_OUTPUT = 455;
 
   localparam logic [7:0] ADDR_CTRL      = 8'h00;
   localparam logic [7:0] ADDR_CLIP      = 8'h04;
@@ -165,13 +169,18 @@ module ifec_tb;
   bit        model_open      = 1'b0;
   int        model_pairs     = 0;
   int        model_clip      = CLIP_RESET;
+  int        model_vector    = -1;
   codeword_t model_channel;
+
+  // Vector file line being driven, or -1
+  int        pending_vector  = -1;
 
   // Decoded words awaiting output, oldest first
   int ring_edge   [RING_SIZE];
   int ring_llr    [RING_SIZE][INFO_BITS];
   int ring_fixed  [RING_SIZE][OUTPUT_PAIRS];
   int ring_number [RING_SIZE];
+  int ring_vector [RING_SIZE];
   int ring_head   = 0;
   int ring_count  = 0;
 
@@ -182,6 +191,27 @@ module ifec_tb;
   int pairs_taken     = 0;
   int pairs_checked   = 0;
 
+  // Decode vectors from the reference model, one codeword a line. The file
+  // is named relative to the project root, where every run starts.
+  logic [VECTOR_BITS-1:0] vectors [VECTOR_LIMIT] = '{default: '0};
+  int                     vector_count = 0;
+
+  function automatic int vector_input(int index, int j);
+    return int'($signed(vectors[index][VECTOR_BITS-1-4*j -: 4]));
+  endfunction
+
+  function automatic int vector_clip(int index);
+    return int'(vectors[index][VECTOR_CLIP +: 8]);
+  endfunction
+
+  function automatic int vector_output(int index, int i);
+    return int'($signed(vectors[index][VECTOR_OUTPUT-8*i -: 8]));
+  endfunction
+
+  function automatic int vector_corrected(int index);
+    return int'(vectors[index][7:0]);
+  endfunction
+
   // Core reset at this edge and the two before, for the register readies
   bit rst_now    = 1'b0;
   bit rst_last   = 1'b0;
@@ -191,6 +221,7 @@ module ifec_tb;
     soft_t llr;
     int    slot;
     int    fixed;
+    int    total;
     decode(model_channel, llr);
     if (ring_count == RING_SIZE) begin
       fail("too many decoded words in flight");
@@ -199,6 +230,7 @@ module ifec_tb;
     slot = (ring_head + ring_count) % RING_SIZE;
     ring_edge[slot]   = edge_number;
     ring_number[slot] = words_completed;
+    ring_vector[slot] = model_vector;
 
     // Kept rolled to hold down the Verilator build time
     /*verilator unroll_disable*/
@@ -212,6 +244,24 @@ module ifec_tb;
           fixed++;
       ring_fixed[slot][p] = fixed;
     end
+
+    // Bench model against the vector line
+    if (model_vector >= 0) begin
+      total = 0;
+      for (int p = 0; p < OUTPUT_PAIRS; p++) total += ring_fixed[slot][p];
+      if (model_clip != vector_clip(model_vector))
+        fail($sformatf("vector %0d: CLIP %0d, line has %0d", model_vector, model_clip,
+                       vector_clip(model_vector)));
+      if (total != vector_corrected(model_vector))
+        fail($sformatf("vector %0d: bench model corrects %0d bits, line has %0d", model_vector,
+                       total, vector_corrected(model_vector)));
+      /*verilator unroll_disable*/
+      for (int i = 0; i < INFO_BITS; i++)
+        if (ring_llr[slot][i] != vector_output(model_vector, i))
+          fail($sformatf("vector %0d bit %0d: bench model %0d, line has %0d", model_vector, i,
+                         ring_llr[slot][i], vector_output(model_vector, i)));
+    end
+
     ring_count++;
     words_completed++;
   endfunction
@@ -235,9 +285,10 @@ module ifec_tb;
 
     if (in_start) begin
       if (model_open) words_dropped++;
-      model_open  = reg_enable;
-      model_pairs = 0;
-      model_clip  = reg_clip;
+      model_open   = reg_enable;
+      model_pairs  = 0;
+      model_clip   = reg_clip;
+      model_vector = pending_vector;
       if (reg_enable) words_started++;
     end
     if (!model_open) return;
@@ -516,6 +567,13 @@ module ifec_tb;
         fail($sformatf("word %0d pair %0d: out %b %b %0d %0d, expected 1 %b %0d %0d",
                        ring_number[slot], p, out_valid, out_start, $signed(out_llr0),
                        $signed(out_llr1), p == 0, llr0, llr1));
+      if (ring_vector[slot] >= 0
+          && (out_llr0 !== 6'(vector_output(ring_vector[slot], 2*p))
+              || out_llr1 !== 6'(vector_output(ring_vector[slot], 2*p+1))))
+        fail($sformatf("vector %0d pair %0d: out %0d %0d, line has %0d %0d", ring_vector[slot], p,
+                       $signed(out_llr0), $signed(out_llr1),
+                       vector_output(ring_vector[slot], 2*p),
+                       vector_output(ring_vector[slot], 2*p+1)));
       pairs_checked++;
       corrected_increment = ring_fixed[slot][p];
 
@@ -919,6 +977,32 @@ module ifec_tb;
       uniform_word(channel);
       send_word_loose(channel);
     end
+    drain();
+
+    // Reference model vectors
+    $readmemh("tests/cases/decode_vectors.hex", vectors);
+    while (vector_count < VECTOR_LIMIT && vector_clip(vector_count) != 0) vector_count++;
+    if (vector_count == 0) fail("no decode vectors read");
+    min_pairs += vector_count * OUTPUT_PAIRS;
+
+    // CORRECTED is cleared ahead of each vector and read once the word is out,
+    // so that the count can be held against the line.
+    for (int index = 0; index < vector_count; index++) begin
+      /*verilator unroll_disable*/
+      for (int j = 0; j < CODE_BITS; j++) channel[j] = vector_input(index, j);
+      write_reg(ADDR_CLIP, vector_clip(index));
+      write_reg(ADDR_CORRECTED, 32'h0);
+      pending_vector = index;
+      send_word(channel, PAIR_SPACING);
+      pending_vector = -1;
+      drain();
+      read_reg(ADDR_CORRECTED);
+      if (read_observed !== 32'(vector_corrected(index)))
+        fail($sformatf("vector %0d: CORRECTED %0d, line has %0d", index, read_observed,
+                       vector_corrected(index)));
+    end
+    write_reg(ADDR_CLIP, CLIP_RESET);
+    $display("decode vectors checked %0d", vector_count);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1503,7 +1587,7 @@ module ifec_tb;
     case (test_name)
       "workload":       watchdog_edges = 4000;
       "noise":          watchdog_edges = 4000;
-      "directed":       watchdog_edges = 4000;
+      "directed":       watchdog_edges = 12000;
       "contract":       watchdog_edges = 8000;
       "control":        watchdog_edges = 6000;
       "core_reset":     watchdog_edges = 9000;
