@@ -33,3 +33,4 @@ report_stage_timing 6_place
 report_design_area
 
 save_stage 6_place 1
+write_verilog $build/6_place.v

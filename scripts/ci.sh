@@ -36,14 +36,14 @@ check "lock design bench coverage mutants" \
     signoff run signoff/ifec.toml --only lock,design,bench,coverage,mutants -j "$THREADS" \
     --out build/signoff/ci_function
 
-# Flow through global placement and stitch
-check "flow to placement" make THREADS=$THREADS stitch
-check "constraints macros supplies" make THREADS=$THREADS check-constraints CHECK_STAGE=5_stitch
-check "equivalence" make THREADS=$THREADS equiv EQ_NETLIST=$BUILD/5_stitch.v
+# Flow through global placement, stitch and legal placement
+check "flow to placement" make THREADS=$THREADS place
+check "constraints macros supplies" make THREADS=$THREADS check-constraints CHECK_STAGE=6_place
+check "equivalence" make THREADS=$THREADS equiv EQ_NETLIST=$BUILD/6_place.v
 check "early sign-off" \
-    signoff run signoff/ifec.toml --early $BUILD/5_stitch.def -j "$THREADS" \
+    signoff run signoff/ifec.toml --early $BUILD/6_place.def -j "$THREADS" \
     --out build/signoff/ci_early
-check "floorplan and scan rules" make check-floorplan FLOORPLAN_DEF=$BUILD/5_stitch.def
+check "floorplan and scan rules" make check-floorplan FLOORPLAN_DEF=$BUILD/6_place.def
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
