@@ -34,6 +34,7 @@ $(foreach stage,$(LAYOUT_STAGES), \
 $(foreach stage,6_place 7_groute 8_cts 9_route 10_eco 11_final, \
   $(eval $(BUILD)/$(stage).def: $(BUILD)/$(stage).odb ;))
 $(BUILD)/11_final.v: $(BUILD)/11_final.odb ;
+$(BUILD)/6_place.v: $(BUILD)/6_place.odb ;
 
 # Hand-off views, each corner and each mode in a session of its own
 define view_session
