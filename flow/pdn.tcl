@@ -29,7 +29,8 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offse
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M7}
+# The generated V6 arrays pack cuts 34 nm apart, under the deck's 45 nm
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
