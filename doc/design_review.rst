@@ -16,37 +16,40 @@ added four cases (R2-1 to R2-4). Every finding was fixed in the plan, and the
 specification and the interface specification now carry the fixes.
 
 The findings are summarized in the following table. The last column names the
-kind of test or run that covers each one.
+testbench run, assertion, check or run record that covers each one.
 
 =====  =========================================  ========  =====================================  ======================================
 ID     Failing case                               Severity  Fix                                    Covered by
 =====  =========================================  ========  =====================================  ======================================
-DR-1   Combine admits invalid end states and      high      Backward valid flags into the          Directed codeword run, random runs on
-       flips the decision on bit 61                         combine                                bits 56 to 61, winner assertion
-DR-2   Counter read accepted while the core is    high      Core reset held over an ``aclk`` edge  ``rst_n``-alone run with accesses in
-       in reset                                             keeps every ready low                  every cycle, one-cycle pulse
-DR-3   ACS loop 260 to 410 ps longer than         high      Compare ahead of select, LVT and SLVT  Placed-run report of the ACS loop
-       planned                                              loop registers, local butterflies
-DR-4   Butterflies overflow a 25 um strip         high      Array regions of 50 um or more         Global-route overflow report,
-                                                                                                   floorplan check
-DR-5   Backward pass busy 62 of 62 cycles         medium    Backward pass ends at section 3        Workload run, idle-cycle assertion
-DR-6   Gated register misses its reset            medium    Reset in every gate enable             Four-state reset run, ``aresetn``-alone
-                                                                                                   run
-DR-7   Ports lag a registered reset by two        medium    Pin clears valids and readies          Reset runs with assertions at entry
-       cycles                                                                                      and exit
-DR-8   Early start hands a live bank to a new     medium    Next bank only after 31 pairs          Early-start run, bank and SRAM
-       codeword                                                                                    assertions
-DR-9   Latency undercounted, combine too short    medium    Backward start at branch metric 30,    Workload run, latency assertion
-                                                            five-stage combine
-DR-10  Cell area 25 to 75% low                    medium    Outline set at RTL freeze              Floorplan check, freeze run record
-R2-1   LEF closes or ignores the reserved M7      high      Obstruct only the tracks in use        LEF check at hand-off
+DR-1   Combine admits invalid end states and      high      Backward valid flags into the combine  ``directed`` run (bit 61 gives +4,
+       flips the decision on bit 61                                                                decode vectors), ``noise`` runs,
+                                                                                                   ``a_valid_winner`` assertion
+DR-2   Counter read accepted while the core is    high      Core reset held over an ``aclk`` edge  ``core_reset`` run with an access at
+       in reset                                             keeps every ready low                  every ``aclk`` edge, one-cycle pulse
+DR-3   ACS loop 260 to 410 ps longer than         high      Compare ahead of select, LVT and SLVT  ACS loop report of every placed run
+       planned                                              loop registers, local butterflies      (runs/)
+DR-4   Butterflies overflow a 25 um strip         high      Arrays beside the SRAM group, 32 and   Global-route overflow (R04), floorplan
+                                                            29 um columns that route               check
+DR-5   Backward pass busy 62 of 62 cycles         medium    Backward pass ends at section 3        ``workload`` run, ``a_backward_idle``
+                                                                                                   assertion
+DR-6   Gated register misses its reset            medium    Reset in every gate enable             Four-state reset simulation,
+                                                                                                   ``register_reset`` run
+DR-7   Ports lag a registered reset by two        medium    Pin clears valids and readies          ``core_reset`` and ``register_reset``
+       cycles                                                                                      runs
+DR-8   Early start hands a live bank to a new     medium    Next bank only after 31 pairs          ``contract`` runs, ``a_bank_kept`` and
+       codeword                                                                                    ``a_one_access`` assertions
+DR-9   Latency undercounted, combine too short    medium    Backward start at branch metric 30,    ``workload`` run (65 cycles), latency
+                                                            five-stage combine                     check on every codeword
+DR-10  Cell area 25 to 75% low                    medium    Outline set at RTL freeze              Floorplan check, outline derivation
+                                                                                                   (R04)
+R2-1   LEF closes or ignores the reserved M7      high      Obstruct only the tracks in use        ``make check-lef`` on the hand-off LEF
        tracks
-R2-2   Pin skew eats the crossing hold            high      20 ps pin skew limit, added to         Sign-off timing of crossing paths
+R2-2   Pin skew eats the crossing hold            high      20 ps pin skew limit, added to         Sign-off slack of the crossing paths
        uncertainty                                          crossing uncertainty
-R2-3   Request taken at the edge where the core   medium    Request completes with the old         ``rst_n``-alone run with a request at
+R2-3   Request taken at the edge where the core   medium    Request completes with the old         ``core_reset`` run with an access at
        reset is first seen                                  counters, readies then low             every ``aclk`` edge
-R2-4   One-cycle reset leaves a stale valid       medium    Valids clear while pin or copy is      One-cycle ``rst_n`` pulse run
-                                                            active
+R2-4   One-cycle reset leaves a stale valid       medium    Valids clear while pin or copy is      One-cycle pulses in the ``core_reset``
+                                                            active                                 and ``register_reset`` runs
 =====  =========================================  ========  =====================================  ======================================
 
 2 Findings
@@ -104,10 +107,13 @@ The first floorplan gave the backward array a strip 25 to 29 um wide. About
 vertical global-route tracks, 77 to 89% of them before the units' own nets
 (178% for butterflies 64 positions wide).
 
-Each array now has a region of 50 um or more on each side, the combine moves
-above the SRAM group and the backward array takes the east side. Global
-route of the placed block must show no overflow on M2 to M7 before the
-outline is fixed, and the floorplan check measures the regions.
+The combine moved above the SRAM group and the backward array took the east
+side. The planned 50 um regions did not fit the frozen outline, which leaves
+columns of 32.0 and 28.7 um beside the SRAM group, so the fix stands on the
+measured route instead. Global route of R04 shows no overflow in either
+array region. The 12 tracks that remain lie in the SRAM channel, at the
+junction of the two macros of each column, and stay open with their figure
+in signoff/pending.
 
 2.5 DR-5 Backward sections that feed nothing
 --------------------------------------------

@@ -465,24 +465,26 @@ column on M6, since the macros block M1 to M4. Read data leaves the north end
 of the channel for the combine, which also takes the candidate sums from the
 backward array to its east.
 
-Each array region is at least 50 um on each side (section 9.3) and as near
-square as the width allows. The widths across the core are given in the
-following table.
+The plan gave each array a region of at least 50 um on each side (section
+9.3). At the frozen outline the core is 185.4 um wide, and the widths across
+it are given in the following table, as the floorplan of R04 drew them.
 
 ======================================  ================
 Item                                    Width
 ======================================  ================
-Forward array                           50 um or more
+West strip                              6.0 um
+Forward array, 75 um tall               32.0 um
 SRAM group, 33.25 + 20 + 33.25 um       86.5 um
-Backward array                          50 um or more
-West strip and output buffer together   10 to 27 um
-Core width (estimate)                   197 to 213 um
+Backward array, 110 um tall             28.7 um
+Output buffer                           9.2 um
+Core width                              185.4 um
 ======================================  ================
 
-At the low end of the estimate the arrays are about 50 um wide and take the
-full height. The floorplan check therefore tests the 50 um minimum and not
-the shape of a region. The combine has the width of the SRAM group and 64 to
-77 um of height above it.
+The arrays are therefore tall columns narrower than the plan's 50 um, with
+about the area of a 50 um square. Global route of R04 shows no overflow in
+either array region, because the placer lays the butterflies along the long
+side, and the floorplan check does not test a minimum side. The combine has
+the width of the SRAM group and about 40 um of height above it.
 
 The pins are placed on the edges given in the following table.
 
@@ -505,7 +507,8 @@ The vertical layers M3 (36 nm pitch), M5 (48 nm) and the two thirds of M7
 about 43 remain once global routing keeps a quarter in reserve. In a region
 25 um wide the butterflies alone would fill about 90% of these tracks. At
 50 um they fill about 45%, which leaves the rest for the units' own nets and
-the clock.
+the clock. The narrower columns of the frozen outline route, as section 9.2
+says, so the cut estimate above is an upper bound for this netlist.
 
 At ``ACS_UNITS`` = 64 a butterfly spans 64 positions and about 1,920 wires
 cross a cut. The regions must then be about twice as wide, which this
