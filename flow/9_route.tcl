@@ -27,6 +27,8 @@ if {$reserved == 0} {
 
 set_global_routing_layer_adjustment $signal_bottom-$signal_top $grt_adjustment
 set_global_routing_layer_adjustment M6 $grt_adjustment_m6
+# The router writes no report when nothing overflows, so an old one must go
+file delete -force $build/reports/9_route.congestion.rpt $build/reports/9_route.congestion_repair.rpt
 global_route -verbose -congestion_report_file $build/reports/9_route.congestion.rpt
 
 estimate_parasitics -global_routing

@@ -51,7 +51,7 @@ set die_height    151.740
 set site          asap7sc7p5t
 
 set sram_master   fakeram7_64x256
-set sram_channel  20.0
+set sram_channel  26.0
 set sram_halo     2.16
 
 # Abutted macros put the upper one's lowest M4 pin 48 nm from the lower one's
