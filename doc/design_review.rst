@@ -28,8 +28,8 @@ DR-2   Counter read accepted while the core is    high      Core reset held over
        in reset                                             keeps every ready low                  every ``aclk`` edge, one-cycle pulse
 DR-3   ACS loop 260 to 410 ps longer than         high      Compare ahead of select, LVT and SLVT  ACS loop report of every placed run
        planned                                              loop registers, local butterflies      (runs/)
-DR-4   Butterflies overflow a 25 um strip         high      Arrays beside the SRAM group, 32 and   Global-route overflow (R04), floorplan
-                                                            29 um columns that route               check
+DR-4   Butterflies overflow a 25 um strip         high      Arrays beside the SRAM group, 34 and   Global-route overflow (R05), floorplan
+                                                            31 um columns that route               check
 DR-5   Backward pass busy 62 of 62 cycles         medium    Backward pass ends at section 3        ``workload`` run, ``a_backward_idle``
                                                                                                    assertion
 DR-6   Gated register misses its reset            medium    Reset in every gate enable             Four-state reset simulation,
@@ -109,11 +109,10 @@ vertical global-route tracks, 77 to 89% of them before the units' own nets
 
 The combine moved above the SRAM group and the backward array took the east
 side. The planned 50 um regions did not fit the frozen outline, which leaves
-columns of 32.0 and 28.7 um beside the SRAM group, so the fix stands on the
-measured route instead. Global route of R04 shows no overflow in either
-array region. The 12 tracks that remain lie in the SRAM channel, at the
-junction of the two macros of each column, and stay open with their figure
-in signoff/pending.
+columns of 34.2 and 30.8 um beside the SRAM group, so the fix stands on the
+measured route instead. Global route of the placed block in R05 shows no
+overflow on M2 to M7, in the array regions or elsewhere, once the SRAM
+channel was widened from 20 to 26 um (R04 had left 12 tracks in the channel).
 
 2.5 DR-5 Backward sections that feed nothing
 --------------------------------------------

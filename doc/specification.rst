@@ -445,9 +445,9 @@ Region             Place                                 Contents
 =================  ====================================  =============================================
 West strip         West edge, full height                Input buffer, branch metrics, control
 Forward array      West side, east of the strip          ``u_forward``
-SRAM group         Centre, flush with the south edge     Four macros in two columns of two, 93.6 um
+SRAM group         Centre, flush with the south edge     Four macros in two columns of two, 94.5 um
                                                          tall
-SRAM channel       Between the columns, about 20 um      Write and read registers of the macros,
+SRAM channel       Between the columns, 26 um            Write and read registers of the macros,
                                                          hold buffers
 Combine            Centre, above the SRAM group          ``ifec_combine``
 Registers          North edge, centre                    ``ifec_regs``
@@ -460,28 +460,30 @@ unmirrored. The west column is mirrored about the vertical axis so that its
 pins face east, and the east column is unmirrored so that its pins face west.
 Both columns therefore face the channel, and bank 0 takes the west column and
 bank 1 the east. Macros are never rotated, because M4 runs horizontally and
-the pins must stay on a vertical edge. Forward write data crosses the west
+the pins must stay on a vertical edge. The two macros of a column stand 0.864 um
+apart, because abutted macros put the upper one's lowest M4 pin within
+spacing of the lower one's obstruction. Forward write data crosses the west
 column on M6, since the macros block M1 to M4. Read data leaves the north end
 of the channel for the combine, which also takes the candidate sums from the
 backward array to its east.
 
 The plan gave each array a region of at least 50 um on each side (section
 9.3). At the frozen outline the core is 185.4 um wide, and the widths across
-it are given in the following table, as the floorplan of R04 drew them.
+it are given in the following table, as the floorplan of R05 drew them.
 
 ======================================  ================
 Item                                    Width
 ======================================  ================
 West strip                              6.0 um
-Forward array, 75 um tall               32.0 um
-SRAM group, 33.25 + 20 + 33.25 um       86.5 um
-Backward array, 110 um tall             28.7 um
-Output buffer                           9.2 um
+Forward array, 70 um tall               34.2 um
+SRAM group, 33.25 + 26 + 33.25 um       92.5 um
+Backward array, 103 um tall             30.8 um
+Output buffer                           9.0 um
 Core width                              185.4 um
 ======================================  ================
 
 The arrays are therefore tall columns narrower than the plan's 50 um, with
-about the area of a 50 um square. Global route of R04 shows no overflow in
+about the area of a 50 um square. Global route of R05 shows no overflow in
 either array region, because the placer lays the butterflies along the long
 side, and the floorplan check does not test a minimum side. The combine has
 the width of the SRAM group and about 40 um of height above it.
@@ -564,6 +566,11 @@ Paths                                        Setup    Hold
 Within ``clk`` or within ``aclk``            36 ps    8 ps
 Between ``clk`` and ``aclk``, both ways      56 ps    28 ps
 ===========================================  =======  =======
+
+The trees keep the skew of each clock over its registers, and over the SRAM
+clock pins, within 60 ps (5% of the ``clk`` period) at SS and FF, and the
+mean register arrivals of the two clocks within 30 ps of each other. The
+clock skew check of ``make signoff`` holds the routed block to both.
 
 Clock gates are the kit's ICG cells behind ``ifec_clock_gate``. They gate
 the input buffer slots, each ACS array while no codeword is in flight, the

@@ -4,6 +4,12 @@
 
 source flow/config.tcl
 
+# Skew over each kind of sink at each corner within 5% of the clk period, and
+# the two trees' mean register arrivals within 30 ps, because aclk and clk
+# rise together at the pins
+set clock_skew_limit    60.0
+set clock_balance_limit 30.0
+
 define_corners {*}$corners
 read_lef $tech_lef
 foreach lef $cell_lefs {
@@ -123,6 +129,10 @@ foreach clock [lmap clock [all_clocks] {get_name $clock}] {
             }
             puts [format "%-6s %-6s %-9s %6d %9.1f %9.1f %9.1f %9.1f" \
                 $clock $corner $kind [llength $pins] $low $mean $high [expr {$high - $low}]]
+            if {$high - $low > $clock_skew_limit} {
+                lappend failures [format "%s skew over its %s at %s is %.1f ps, limit %.1f ps" \
+                    $clock $kind $corner [expr {$high - $low}] $clock_skew_limit]
+            }
         }
     }
 }
@@ -130,8 +140,12 @@ foreach clock [lmap clock [all_clocks] {get_name $clock}] {
 # Both clocks rise together at the block pins, so their trees are compared
 dict for {corner clocks} $means {
     if {[dict exists $clocks clk] && [dict exists $clocks aclk]} {
-        puts [format "aclk - clk mean register arrival at %s: %.1f ps" $corner \
-            [expr {[dict get $clocks aclk] - [dict get $clocks clk]}]]
+        set offset [expr {[dict get $clocks aclk] - [dict get $clocks clk]}]
+        puts [format "aclk - clk mean register arrival at %s: %.1f ps" $corner $offset]
+        if {abs($offset) > $clock_balance_limit} {
+            lappend failures [format "aclk and clk trees differ by %.1f ps at %s, limit %.1f ps" \
+                $offset $corner $clock_balance_limit]
+        }
     }
 }
 
@@ -141,4 +155,4 @@ if {[llength $failures] > 0} {
     }
     exit 1
 }
-puts "PASS: every clock has a built tree"
+puts "PASS: every clock has a built tree within the skew and balance limits"
