@@ -37,3 +37,8 @@ capacity left after the pin-access reserve. No gcell edge is short of real
 tracks, and detailed route finished with no violation. A soft density limit
 of 30% in that band was tried and dropped, because it lay over fixed tap
 cells and failed the placement check. The item stays open with its figure.
+
+A clean ``make signoff`` of this layout (commit 8b2280b, the same layout)
+then passed every sign-off check but drc, with setup slack +69.0 ps and hold
+slack +10.5 ps. The deck found 1,173 V6.S.1-2-3 markers in the sampled
+windows, all in the grid's M6 to M7 via arrays, which R05 fixed.
