@@ -153,10 +153,25 @@ and every timing figure of the block that passes through an SRAM is an
 estimate. The kit ships no layout for the macro, so the GDS does not contain
 one.
 
-9 Open items
-============
+9 Measured figures
+==================
 
-Sign-off has not been run yet. The outline and pin positions, timing slack
-in each mode and corner, clock insertion delay and skew, power, static IR
-drop, threshold-voltage mix and leakage will be filled from the sign-off
-runs, and no figure in this document is measured.
+The figures at the pins, from the sign-off run R05 of commit 707060d, are
+given in the following table. They rest on a typical-only SRAM model where a
+path passes through a macro.
+
+=========================================  ==================================
+Figure                                     Value
+=========================================  ==================================
+Die                                        189.702 x 151.740 um
+Clock latency, SS (sign-off figure)        252 ps
+Port skew at the port registers            21.3 ps
+Setup slack, func, SS                      +35.7 ps
+Hold slack, func, FF                       +7.9 ps
+Power of the sustained workload, TT        40.8 mW, SRAMs 21.6 mW of it
+Leakage at TT 25 C                         0.541 mW
+Static IR drop of the block                1.92% (13.4 mV)
+=========================================  ==================================
+
+The chip's own share of the IR budget is what the chip's supply tolerance
+leaves after the block's measured drop.
