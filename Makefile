@@ -10,6 +10,7 @@ THREADS ?= 8
 include tools/synth.mk
 include tools/layout.mk
 include tools/equiv.mk
+include tools/leakage.mk
 
 # -----------------------------------------------------------------------------
 # Content stamps
@@ -72,13 +73,25 @@ $(BUILD)/klayout.lyt: $(ASAP7)/KLayout/asap7.lyt
 	  --lef-files $(KIT_LEFS) --reference-dir $(BUILD)
 
 # The kit has no layout for the SRAM, so its cell is left empty as a black box
-$(BUILD)/11_final.gds: $(BUILD)/11_final.def $(BUILD)/klayout.lyt
+$(BUILD)/11_final.gds $(BUILD)/13_leakage.gds: $(BUILD)/%.gds: $(BUILD)/%.def $(BUILD)/klayout.lyt
 	cd $(BUILD) && GDS_ALLOW_EMPTY='fakeram7_64x256' klayout -zz \
-	  -rd design_name=ifec -rd in_def=11_final.def -rd in_files="$(KIT_GDS)" \
-	  -rd seal_file= -rd layer_map= -rd tech_file=klayout.lyt -rd out_file=11_final.gds \
-	  -r $(FLOW_HOME)/util/def2stream.py > logs/11_gds.log 2>&1 \
-	  || { tail -20 logs/11_gds.log; rm -f 11_final.gds; exit 1; }
-	@grep -h -e ERROR -e 'ignored' $(BUILD)/logs/11_gds.log || true
+	  -rd design_name=ifec -rd in_def=$*.def -rd in_files="$(KIT_GDS)" \
+	  -rd seal_file= -rd layer_map= -rd tech_file=klayout.lyt -rd out_file=$*.gds \
+	  -r $(FLOW_HOME)/util/def2stream.py > logs/$*_gds.log 2>&1 \
+	  || { tail -20 logs/$*_gds.log; rm -f $*.gds; exit 1; }
+	@grep -h -e ERROR -e 'ignored' $(BUILD)/logs/$*_gds.log || true
+
+# -----------------------------------------------------------------------------
+# Leakage recovery
+# -----------------------------------------------------------------------------
+
+# Threshold swaps on the signed-off database, which needs no new routing
+STAGE_INPUTS_13_leakage = $(LAYOUT_COMMON) $(LEAKAGE_TOOL_FILES) flow/13_leakage.tcl \
+                          $(BUILD)/11_final.odb $(BUILD)/10_eco.spef
+
+$(BUILD)/13_leakage.hash: $(STAGE_INPUTS_13_leakage)
+
+leakage: $(BUILD)/13_leakage.gds
 
 # -----------------------------------------------------------------------------
 # Hand-off views
@@ -168,9 +181,10 @@ vt-mix: $(VT_MIX_INPUT)
 ci:
 	scripts/ci.sh
 
-# Rebuilds to GDS and the hand-off views, then signs off
+# Rebuilds to GDS and the hand-off views, then signs off the block and its
+# leakage recovery
 signoff: gds views
 	scripts/signoff.sh
 
 .PHONY: floorplan scan gplace stitch place groute cts route eco final gds picture \
-        check-floorplan clock-skew reset-sim reset-sim-netlist vt-mix ci signoff
+        check-floorplan clock-skew reset-sim reset-sim-netlist vt-mix ci signoff leakage

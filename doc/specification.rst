@@ -652,7 +652,12 @@ The database that first signs off may use more SLVT than the limit allows.
 Leakage is then recovered by an ECO on that database, and the frozen design's
 RTL and scripts stay unchanged. A script swaps cells to a higher threshold
 flavour where the slack allows it, and placement and routing stay as they are
-because the ASAP7 flavours share footprints. The ECO has its own sign-off
+because the ASAP7 flavours share footprints. Clock tree cells and the SRAMs
+are not swapped. The swaps must leave 20 ps of setup slack at SS and 10 ps of
+hold slack at FF in the layout timing, or the slack of the signed-off
+database where that is smaller. The setup floor is the larger because
+sign-off reads the swapped paths about 5 ps slower than the layout timing
+does. The ECO has its own sign-off
 configuration with the same limits, a frozen table and the Vt mix as its own
 target, and the recovered database must meet every timing target. Leakage at
 TT 25 C is reported before and after the recovery.

@@ -13,3 +13,17 @@ ifec,setup_slack_ns,0.035701
 ifec,synth_cells,41140
 ifec,timed_endpoints,28110
 ifec,wire_length_um,494198
+ifec_leakage,bench_codeword_cycles,62
+ifec_leakage,bench_latency_cycles,65
+ifec_leakage,cell_area_um2,6819.58
+ifec_leakage,core_area_um2,27329
+ifec_leakage,die_area_um2,28785.4
+ifec_leakage,excepted_endpoints,0
+ifec_leakage,exceptions,2
+ifec_leakage,hold_slack_ns,0.007855
+ifec_leakage,period_ns,1.2048
+ifec_leakage,power_mw,40.6824
+ifec_leakage,setup_slack_ns,0.015177
+ifec_leakage,synth_cells,41140
+ifec_leakage,timed_endpoints,28110
+ifec_leakage,wire_length_um,494198

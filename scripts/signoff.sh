@@ -43,6 +43,13 @@ check "floorplan rules" make check-floorplan FLOORPLAN_DEF=$BUILD/11_final.def
 check "clock skew" make clock-skew
 check "hand-off lef" make check-lef
 
+# Leakage recovery on the signed-off database, with its own configuration
+check "leakage eco" make leakage
+check "leakage signoff" signoff run signoff/ifec_leakage.toml -j "$THREADS" --out "${OUT}_leakage" ${SIGNOFF_ARGS:-}
+check "leakage vt mix" make vt-mix VT_MIX_INPUT=$BUILD/13_leakage.v
+
 echo "$passed passed, $failed failed"
-grep -h '^SIGNOFF' "$LOGS/signoff.log" | tail -1
+for log in signoff leakage_signoff; do
+    grep -h '^SIGNOFF' "$LOGS/$log.log" | tail -1
+done
 [ "$failed" -eq 0 ]
