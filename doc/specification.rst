@@ -435,6 +435,12 @@ because the netlist has fewer flip-flops and adders than that estimate
 assumed, so the core is smaller than the 31,000 to 36,000 um2 first
 expected.
 
+The size of about 52,000 placed cells is an estimate, not a bound. The bound
+is a ceiling of 104,000 cells, twice the estimate, because synthesis settings
+alone move the count by about half. The sign-off size check allows the
+synthesized netlist 1.5 times that ceiling, 156,000 cells. The frozen netlist
+has 41,140 synthesized cells and 47,073 placed cells (run R05).
+
 9.2 Regions
 -----------
 

@@ -80,3 +80,12 @@ max    = 62
 [[goal]]
 figure = "bench_max_latency_cycles"
 max    = 71
+
+# -----------------------------------------------------------------------------
+# Outline, fixed at RTL freeze from 46% starting utilization, 1.25:1
+# -----------------------------------------------------------------------------
+
+# Die 189.702 x 151.740 um; the outline never grows
+[[goal]]
+figure = "die_area_um2"
+max    = 28786
