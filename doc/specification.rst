@@ -718,3 +718,9 @@ ACS loop                              11       Loop report of every placed or ro
 Vt mix and leakage                    12       Vt-mix count of the signed-off netlist, leakage at TT 25 C
                                                before and after the recovery
 ====================================  =======  ==================================================================
+
+The RTL assertions are judged only after the registered copy of ``rst_n`` has
+been low at a clock edge. Until the first reset has acted, the registers,
+the copy among them, hold whatever start state the simulator gave them, and
+a check of that state would report faults that the design cannot have once
+it is reset.

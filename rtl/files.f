@@ -3,6 +3,7 @@
 // =============================================================================
 
 rtl/ifec_clock_gate.sv
+rtl/ifec_reset_seen.sv
 rtl/ifec_sram_64x256.sv
 rtl/ifec_permutation.sv
 rtl/ifec_acs_unit.sv

@@ -209,16 +209,23 @@ module ifec_combine #(
   // Checks
   // --------------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+  // Armed after the first reset
+  logic reset_seen;
+
+  ifec_reset_seen u_reset_seen (.clk, .reset_copy, .reset_seen);
+
   for (genvar group = 0; group < GROUPS; group++) begin : g_check
-    a_valid_winner: assert property (@(posedge clk) disable iff (!reset_copy)
+    a_valid_winner: assert property (@(posedge clk) disable iff (!(reset_seen & reset_copy))
       tag_valid[4] & (tag_high[4] | (ACS_UNITS != 32)) |-> $signed(best[group]) >= -98);
   end
 
   for (genvar bit_index = 0; bit_index < 2; bit_index++) begin : g_range
-    a_llr_range: assert property (@(posedge clk) disable iff (!reset_copy)
+    a_llr_range: assert property (@(posedge clk) disable iff (!(reset_seen & reset_copy))
       tag_valid[4] & (tag_high[4] | (ACS_UNITS != 32)) |->
       $signed(best[2*bit_index]) <= $signed(best[2*bit_index+1]) + 21 &&
       $signed(best[2*bit_index+1]) <= $signed(best[2*bit_index]) + 21);
   end
+`endif
 
 endmodule

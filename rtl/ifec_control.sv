@@ -175,21 +175,28 @@ module ifec_control #(
   // Checks
   // --------------------------------------------------------------------------
 
-  a_backward_free: assert property (@(posedge clk) disable iff (!reset_copy)
+`ifndef SYNTHESIS
+  // Armed after the first reset
+  logic reset_seen;
+
+  ifec_reset_seen u_reset_seen (.clk, .reset_copy, .reset_seen);
+
+  a_backward_free: assert property (@(posedge clk) disable iff (!(reset_seen & reset_copy))
     !(complete & backward_busy));
 
   for (genvar gap = 1; gap < IDLE_CYCLES; gap++) begin : g_idle
-    a_backward_idle: assert property (@(posedge clk) disable iff (!reset_copy)
+    a_backward_idle: assert property (@(posedge clk) disable iff (!(reset_seen & reset_copy))
       complete |-> !$past(backward_busy, gap));
   end
 
-  a_slot_kept: assert property (@(posedge clk) disable iff (!reset_copy)
+  a_slot_kept: assert property (@(posedge clk) disable iff (!(reset_seen & reset_copy))
     !(push & backward_busy & (push_slot == running_slot)));
 
   // The bank is read from the load of section 29 to the high half of
   // section 3.
-  a_bank_kept: assert property (@(posedge clk) disable iff (!reset_copy)
+  a_bank_kept: assert property (@(posedge clk) disable iff (!(reset_seen & reset_copy))
     !(write_request & (write_bank == running_slot)
       & (pop | (backward_busy & (running_section <= 5'd29)))));
+`endif
 
 endmodule

@@ -105,7 +105,14 @@ module ifec_input_buffer #(
   // Checks
   // --------------------------------------------------------------------------
 
-  a_one_slot_at_a_time: assert property (@(posedge clk) disable iff (!reset_copy)
+`ifndef SYNTHESIS
+  // Armed after the first reset
+  logic reset_seen;
+
+  ifec_reset_seen u_reset_seen (.clk, .reset_copy, .reset_seen);
+
+  a_one_slot_at_a_time: assert property (@(posedge clk) disable iff (!(reset_seen & reset_copy))
     !(push & pop & (push_slot == pop_slot)));
+`endif
 
 endmodule

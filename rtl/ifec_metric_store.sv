@@ -73,9 +73,6 @@ module ifec_metric_store #(
       assign chip_enable[bank][1] = chip_enable[bank][0];
     end
 
-    a_one_access: assert property (@(posedge clk) disable iff (!reset_copy)
-      !(write_hit[bank] & (read_low_hit[bank] | read_high_hit[bank])));
-
   end
 
   // --------------------------------------------------------------------------
@@ -163,5 +160,21 @@ module ifec_metric_store #(
     assign read_metric[0] = 7'd0;
 
   end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+`ifndef SYNTHESIS
+  // Armed after the first reset
+  logic reset_seen;
+
+  ifec_reset_seen u_reset_seen (.clk, .reset_copy, .reset_seen);
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_check
+    a_one_access: assert property (@(posedge clk) disable iff (!(reset_seen & reset_copy))
+      !(write_hit[bank] & (read_low_hit[bank] | read_high_hit[bank])));
+  end
+`endif
 
 endmodule

@@ -205,7 +205,14 @@ module ifec_output_buffer (
   // Checks
   // --------------------------------------------------------------------------
 
-  a_one_send: assert property (@(posedge clk) disable iff (!reset_copy)
+`ifndef SYNTHESIS
+  // Armed after the first reset
+  logic reset_seen;
+
+  ifec_reset_seen u_reset_seen (.clk, .reset_copy, .reset_seen);
+
+  a_one_send: assert property (@(posedge clk) disable iff (!(reset_seen & reset_copy))
     !(llr_valid & llr_last & sending));
+`endif
 
 endmodule
