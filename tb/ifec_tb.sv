@@ -1384,6 +1384,10 @@ module ifec_tb;
     read_reg(ADDR_CLIP);
     read_reg(ADDR_CTRL);
 
+    // The random waits above can end the trials before enough codewords have
+    // gone in, so the stream runs on until the pair count can be met
+    while (words_completed < 12) wait_cycles(1);
+
     background_stream = 1'b0;
     drain();
   endtask
