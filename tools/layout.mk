@@ -36,26 +36,6 @@ $(foreach stage,6_place 7_groute 8_cts 9_route 10_eco 11_final, \
 $(BUILD)/11_final.v: $(BUILD)/11_final.odb ;
 $(BUILD)/6_place.v: $(BUILD)/6_place.odb ;
 
-# Hand-off views, each corner and each mode in a session of its own
-define view_session
-@mkdir -p $(BUILD)/logs
-BUILD=$(BUILD) $(2) $(LAYPNR) -log $(BUILD)/logs/$(1).log flow/$(3).tcl > /dev/null \
-  || { tail -30 $(BUILD)/logs/$(1).log; rm -f $@; exit 1; }
-@grep -h -e '^lanes' -e '^block' -e '^model' -e '^worst' -e 'written' $(BUILD)/logs/$(1).log || true
-endef
-
-$(BUILD)/views/ifec.lef: $(BUILD)/12_abstract.hash
-	$(call view_session,12_abstract,,12_abstract)
-
-$(BUILD)/views/ifec_%.lib: $(BUILD)/12_model.hash
-	$(call view_session,12_model_$*,CORNER=$*,12_model)
-
-$(BUILD)/views/ifec.sdc: $(BUILD)/12_sdc.hash
-	$(call view_session,12_sdc_func,MODE=func,12_sdc)
-
-$(BUILD)/views/ifec_shift.sdc: $(BUILD)/12_sdc.hash
-	$(call view_session,12_sdc_shift,MODE=shift,12_sdc)
-
 # Constraint, macro and supply checks on a stage's database
 CHECK_STAGE ?= 5_stitch
 
