@@ -11,6 +11,7 @@ include tools/synth.mk
 include tools/layout.mk
 include tools/equiv.mk
 include tools/leakage.mk
+include tools/views.mk
 
 # -----------------------------------------------------------------------------
 # Content stamps
@@ -97,38 +98,45 @@ leakage: $(BUILD)/13_leakage.gds
 # Hand-off views
 # -----------------------------------------------------------------------------
 
+# Every view comes from the leakage-recovered database, 13_leakage
 VIEWS      = $(BUILD)/views
-VIEW_FILES = $(addprefix $(VIEWS)/ifec,.lef _ss.lib _ff.lib .v .spef .sdc _shift.sdc .gds)
+VIEW_FILES = $(addprefix $(VIEWS)/ifec,.gds .v .lef .spef .sdc _shift.sdc \
+               _func_ss.lib _func_ff.lib _shift_ss.lib _shift_ff.lib _vt_mix.rpt)
 
-STAGE_INPUTS_12_abstract = $(LAYOUT_COMMON) flow/12_abstract.tcl $(BUILD)/11_final.odb
-STAGE_INPUTS_12_model    = $(LAYOUT_COMMON) flow/12_model.tcl $(BUILD)/11_final.odb $(BUILD)/10_eco.spef
-STAGE_INPUTS_12_sdc      = $(LAYOUT_COMMON) flow/12_sdc.tcl constraints/shift.sdc \
-                           $(BUILD)/11_final.odb $(BUILD)/10_eco.spef
+STAGE_INPUTS_14_spef     = $(LAYOUT_COMMON) $(VIEW_TOOL_FILES) flow/14_spef.tcl $(BUILD)/13_leakage.odb
+STAGE_INPUTS_14_abstract = $(LAYOUT_COMMON) $(VIEW_TOOL_FILES) flow/14_abstract.tcl $(BUILD)/13_leakage.odb
+STAGE_INPUTS_14_model    = $(LAYOUT_COMMON) $(VIEW_TOOL_FILES) flow/14_model.tcl constraints/shift.sdc \
+                           $(BUILD)/13_leakage.odb $(BUILD)/13_leakage.spef
+STAGE_INPUTS_14_sdc      = $(LAYOUT_COMMON) $(VIEW_TOOL_FILES) flow/14_sdc.tcl constraints/shift.sdc \
+                           $(BUILD)/13_leakage.odb $(BUILD)/13_leakage.spef
 
-$(foreach stage,12_abstract 12_model 12_sdc, \
+$(foreach stage,14_spef 14_abstract 14_model 14_sdc, \
   $(eval $(BUILD)/$(stage).hash: $(STAGE_INPUTS_$(stage))))
 
 $(BUILD)/10_eco.spef: $(BUILD)/10_eco.odb ;
 
-$(VIEWS)/ifec.v: $(BUILD)/11_final.v
-$(VIEWS)/ifec.spef: $(BUILD)/10_eco.spef
-$(VIEWS)/ifec.gds: $(BUILD)/11_final.gds
+$(VIEWS)/ifec.v: $(BUILD)/13_leakage.v
+$(VIEWS)/ifec.spef: $(BUILD)/13_leakage.spef
+$(VIEWS)/ifec.gds: $(BUILD)/13_leakage.gds
 $(VIEWS)/ifec.v $(VIEWS)/ifec.spef $(VIEWS)/ifec.gds:
 	@mkdir -p $(@D)
 	cp $< $@
 
-views handoff: $(VIEW_FILES)
-	@ls -l $(VIEW_FILES)
+# A missed target stops the hand-off, with the report shown
+$(VIEWS)/ifec_vt_mix.rpt: $(BUILD)/13_leakage.def scripts/vt_mix_report.py
+	@mkdir -p $(@D)
+	python3 scripts/vt_mix_report.py $< > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@grep -e '^total' -e '^Vt mix' $@
 
-# The lane tracks and the pins of an abstract, against the routed DEF
-HANDOFF_LEF ?= $(VIEWS)/ifec.lef
+$(VIEWS)/MANIFEST.txt: $(VIEW_FILES) scripts/view_manifest.py
+	python3 scripts/view_manifest.py --design ifec --database 13_leakage --output $@ $(VIEW_FILES)
 
-check-lef: $(HANDOFF_LEF) $(BUILD)/11_final.def
-	python3 scripts/check_lef.py --lef $(HANDOFF_LEF) --def $(BUILD)/11_final.def \
-	  --tech-lef $(ASAP7)/lef/asap7_tech_1x_201209.lef
+views handoff: leakage $(VIEWS)/MANIFEST.txt
+	@cat $(VIEWS)/MANIFEST.txt
 
 # -----------------------------------------------------------------------------
-# Picture and floorplan check
+# Picture
 # -----------------------------------------------------------------------------
 
 # Cells coloured by region, on the final placement
@@ -139,40 +147,52 @@ doc/layout.png: $(PICTURE_DEF) scripts/layout_picture.py
 
 picture: doc/layout.png
 
+# -----------------------------------------------------------------------------
+# Own checks
+# -----------------------------------------------------------------------------
+
+# Each check reads what the build made and builds nothing, so that it can also
+# run on a copy of the build with a planted fault. A missing input fails it.
+SCAN_NETLIST  ?= $(BUILD)/11_final.v
+RESET_NETLIST ?= $(BUILD)/1_synth.v
+VT_MIX_INPUT  ?= $(BUILD)/11_final.v
 FLOORPLAN_DEF ?= $(BUILD)/6_place.def
+CLOCK_DEF     ?= $(BUILD)/11_final.def
+CLOCK_SPEF    ?= $(BUILD)/10_eco.spef
+HANDOFF_LEF   ?= $(BUILD)/views/ifec.lef
+LEF_DEF       ?= $(BUILD)/11_final.def
 
-check-floorplan: $(FLOORPLAN_DEF)
-	BUILD=$(BUILD) DEF=$< openroad -no_init -exit scripts/check_floorplan.tcl
+# Shift through every chain of the netlist, against the stitched order
+check-scan-shift:
+	tclsh scripts/scan_shift_sim.tcl $(SCAN_NETLIST) $(BUILD)/scan_chains.txt
 
-# -----------------------------------------------------------------------------
-# Clock tree check
-# -----------------------------------------------------------------------------
+# Four-state reset of the RTL and of a netlist
+check-reset-rtl:
+	BUILD=$(BUILD) tools/reset_sim.sh rtl/files.f
+
+check-reset-netlist:
+	BUILD=$(BUILD) tools/reset_sim.sh $(RESET_NETLIST)
+
+# Threshold-voltage shares of a netlist
+check-vt-mix:
+	tclsh scripts/vt_mix.tcl $(VT_MIX_INPUT)
+
+# Outline, regions, macros, pins and utilization of a placed or routed DEF
+check-floorplan:
+	BUILD=$(BUILD) DEF=$(FLOORPLAN_DEF) openroad -no_init -exit scripts/check_floorplan.tcl
 
 # Skew and insertion delay of the final trees, on the routed parasitics
-CLOCK_DEF  ?= $(BUILD)/11_final.def
-CLOCK_SPEF ?= $(BUILD)/10_eco.spef
-
-clock-skew: $(CLOCK_DEF)
+check-clock-skew:
+	@mkdir -p $(BUILD)/logs
 	BUILD=$(BUILD) DEF=$(CLOCK_DEF) SPEF=$(CLOCK_SPEF) $(LAYOUT_SHELL) scripts/clock_skew.tcl \
 	  > $(BUILD)/logs/clock_skew.log 2>&1 \
 	  || { sed -n '/^Clock tree check/,$$p' $(BUILD)/logs/clock_skew.log; exit 1; }
 	@sed -n '/^Clock tree check/,$$p' $(BUILD)/logs/clock_skew.log
 
-# -----------------------------------------------------------------------------
-# Reset simulation and Vt mix
-# -----------------------------------------------------------------------------
-
-RESET_NETLIST ?= $(BUILD)/1_synth.v
-VT_MIX_INPUT  ?= $(BUILD)/11_final.v
-
-reset-sim:
-	BUILD=$(BUILD) tools/reset_sim.sh rtl/files.f
-
-reset-sim-netlist: $(RESET_NETLIST)
-	BUILD=$(BUILD) tools/reset_sim.sh $<
-
-vt-mix: $(VT_MIX_INPUT)
-	tclsh scripts/vt_mix.tcl $<
+# The lane tracks and the pins of the hand-off abstract, against the routed DEF
+check-lef:
+	python3 scripts/check_lef.py --lef $(HANDOFF_LEF) --def $(LEF_DEF) \
+	  --tech-lef $(ASAP7)/lef/asap7_tech_1x_201209.lef
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -181,10 +201,11 @@ vt-mix: $(VT_MIX_INPUT)
 ci:
 	scripts/ci.sh
 
-# Rebuilds to GDS and the hand-off views, then signs off the block and its
-# leakage recovery
-signoff: gds views
+# Rebuilds to GDS, the leakage recovery and the hand-off views, then signs off
+# both databases and runs the own checks on each
+signoff: gds leakage views
 	scripts/signoff.sh
 
-.PHONY: floorplan scan gplace stitch place groute cts route eco final gds picture \
-        check-floorplan clock-skew reset-sim reset-sim-netlist vt-mix ci signoff leakage
+.PHONY: floorplan scan gplace stitch place groute cts route eco final gds picture ci signoff \
+        leakage views handoff check-scan-shift check-reset-rtl check-reset-netlist check-vt-mix \
+        check-floorplan check-clock-skew check-lef

@@ -31,22 +31,24 @@ check() {
     grep -h -e '^FIGURE' -e 'SIGNOFF' -e '% of' -e 'skew' -e 'passed,' "$log" | tail -6 | sed 's/^/      /'
 }
 
-# Sign-off command; OPEN counts as a pass only when every miss is pending
+# The signed-off routed database
 check "signoff" signoff run signoff/ifec.toml -j "$THREADS" --out "$OUT" ${SIGNOFF_ARGS:-}
-
-# Own checks on the final netlist and layout
-check "scan shift" scripts/scan_shift_sim.tcl $BUILD/11_final.v $BUILD/scan_chains.txt
-check "reset rtl" make reset-sim
-check "reset netlist" make reset-sim-netlist RESET_NETLIST=$BUILD/11_final.v
-check "vt mix" make vt-mix VT_MIX_INPUT=$BUILD/11_final.v
+check "scan shift" make check-scan-shift SCAN_NETLIST=$BUILD/11_final.v
+check "reset rtl" make check-reset-rtl
+check "reset netlist" make check-reset-netlist RESET_NETLIST=$BUILD/11_final.v
+check "vt mix" make check-vt-mix VT_MIX_INPUT=$BUILD/11_final.v
 check "floorplan rules" make check-floorplan FLOORPLAN_DEF=$BUILD/11_final.def
-check "clock skew" make clock-skew
-check "hand-off lef" make check-lef
+check "clock skew" make check-clock-skew CLOCK_DEF=$BUILD/11_final.def CLOCK_SPEF=$BUILD/10_eco.spef
 
-# Leakage recovery on the signed-off database, with its own configuration
-check "leakage eco" make leakage
+# The leakage-recovered database, which is the one handed off, with its own
+# configuration, and its views
 check "leakage signoff" signoff run signoff/ifec_leakage.toml -j "$THREADS" --out "${OUT}_leakage" ${SIGNOFF_ARGS:-}
-check "leakage vt mix" make vt-mix VT_MIX_INPUT=$BUILD/13_leakage.v
+check "leakage scan shift" make check-scan-shift SCAN_NETLIST=$BUILD/13_leakage.v
+check "leakage reset netlist" make check-reset-netlist RESET_NETLIST=$BUILD/13_leakage.v
+check "leakage vt mix" make check-vt-mix VT_MIX_INPUT=$BUILD/13_leakage.v
+check "leakage floorplan rules" make check-floorplan FLOORPLAN_DEF=$BUILD/13_leakage.def
+check "leakage clock skew" make check-clock-skew CLOCK_DEF=$BUILD/13_leakage.def CLOCK_SPEF=$BUILD/13_leakage.spef
+check "hand-off lef" make check-lef HANDOFF_LEF=$BUILD/views/ifec.lef LEF_DEF=$BUILD/13_leakage.def
 
 echo "$passed passed, $failed failed"
 for log in signoff leakage_signoff; do

@@ -1,5 +1,5 @@
 # =============================================================================
-# 12_sdc.tcl: constraints of one mode as applied to the layout
+# 14_sdc.tcl: constraints of one mode as applied to the layout
 # =============================================================================
 
 source flow/config.tcl
@@ -17,9 +17,9 @@ foreach lib $slow_libs {
 foreach lib $fast_libs {
     read_liberty -corner [lindex $corners 1] $lib
 }
-read_db $build/11_final.odb
+read_db $build/13_leakage.odb
 foreach corner $corners {
-    read_spef -corner $corner $build/10_eco.spef
+    read_spef -corner $corner $build/13_leakage.spef
 }
 
 # -----------------------------------------------------------------------------

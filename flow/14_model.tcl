@@ -1,9 +1,10 @@
 # =============================================================================
-# 12_model.tcl: Liberty timing model of one corner
+# 14_model.tcl: Liberty timing model of one mode and corner
 # =============================================================================
 
 source flow/config.tcl
 
+set mode   $::env(MODE)
 set corner $::env(CORNER)
 
 # -----------------------------------------------------------------------------
@@ -16,8 +17,8 @@ set libs [dict get [dict create ss $slow_libs ff $fast_libs] $corner]
 foreach lib $libs {
     read_liberty $lib
 }
-read_db $build/11_final.odb
-read_spef $build/10_eco.spef
+read_db $build/13_leakage.odb
+read_spef $build/13_leakage.spef
 
 # -----------------------------------------------------------------------------
 # Constraints without input drivers
@@ -25,13 +26,13 @@ read_spef $build/10_eco.spef
 
 # The model would count the driver of the clock port into every arc, so the
 # set_driving_cell lines are left out of a run-time copy of the constraints
-set channel [open $sdc_file]
+set channel [open constraints/$mode.sdc]
 set lines [split [read $channel] \n]
 close $channel
 set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}]
 puts "model constraints: [expr {[llength $lines] - [llength $kept]}] driver lines left out"
 
-set model_sdc $build/12_model_$corner.sdc
+set model_sdc $build/14_model_${mode}_$corner.sdc
 set channel [open $model_sdc w]
 puts -nonewline $channel [join $kept \n]
 close $channel
@@ -48,5 +49,7 @@ set views $build/views
 file mkdir $views
 report_worst_slack -max
 report_worst_slack -min
-write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
-puts "model $corner written: $views/${design}_$corner.lib"
+
+set name ${design}_${mode}_$corner
+write_timing_model -library_name $name -cell_name $design $views/$name.lib
+puts "model $mode $corner written: $views/$name.lib"

@@ -1,12 +1,12 @@
 # =============================================================================
-# 12_abstract.tcl: LEF abstract with the M7 lane tracks open
+# 14_abstract.tcl: LEF abstract with the M7 lane tracks open
 # =============================================================================
 
 source flow/config.tcl
 
 set views $build/views
 file mkdir $views
-read_db $build/11_final.odb
+read_db $build/13_leakage.odb
 
 set block [ord::get_db_block]
 set tech  [$block getTech]
@@ -134,7 +134,7 @@ if {$inside > 0} {
 
 # Every layer in use is obstructed over the whole block, so that the chip
 # router finds no gap between the shapes of the block
-set plain $build/12_abstract_plain.lef
+set plain $build/14_abstract_plain.lef
 write_abstract_lef -bloat_occupied_layers $plain
 
 # On M7 the obstructions fill the block between the lanes, which covers every
