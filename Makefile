@@ -195,6 +195,26 @@ check-lef:
 	  --tech-lef $(ASAP7)/lef/asap7_tech_1x_201209.lef
 
 # -----------------------------------------------------------------------------
+# Reports from a sign-off run
+# -----------------------------------------------------------------------------
+
+SIGNOFF_OUT ?= build/signoff/ifec
+REPORTS      = $(BUILD)/reports
+
+# Worst path of each timing group, from the run's own slacks, re-reported on
+# its database, parasitics and constraints for the largest stage delays
+worst-paths:
+	@mkdir -p $(REPORTS)
+	SIGNOFF_OUT=$(SIGNOFF_OUT) ROOT=. THREADS=4 OUT=$(REPORTS)/worst_paths_$(notdir $(SIGNOFF_OUT)).rst \
+	  openroad -no_init -exit scripts/worst_paths.tcl
+	@cat $(REPORTS)/worst_paths_$(notdir $(SIGNOFF_OUT)).rst
+
+# Leakage at TT 25 C of standard cells and SRAMs, before and after recovery
+leakage-split:
+	python3 scripts/leakage_split.py build/signoff/ifec/power/instances.tsv \
+	  build/signoff/ifec_leakage/power/instances.tsv
+
+# -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
 
@@ -208,4 +228,4 @@ signoff: gds leakage views
 
 .PHONY: floorplan scan gplace stitch place groute cts route eco final gds picture ci signoff \
         leakage views handoff check-scan-shift check-reset-rtl check-reset-netlist check-vt-mix \
-        check-floorplan check-clock-skew check-lef
+        check-floorplan check-clock-skew check-lef worst-paths leakage-split

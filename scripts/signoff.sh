@@ -50,6 +50,11 @@ check "leakage floorplan rules" make check-floorplan FLOORPLAN_DEF=$BUILD/13_lea
 check "leakage clock skew" make check-clock-skew CLOCK_DEF=$BUILD/13_leakage.def CLOCK_SPEF=$BUILD/13_leakage.spef
 check "hand-off lef" make check-lef HANDOFF_LEF=$BUILD/views/ifec.lef LEF_DEF=$BUILD/13_leakage.def
 
+# Reports for the run record
+check "worst paths" make worst-paths SIGNOFF_OUT=$OUT
+check "leakage worst paths" make worst-paths SIGNOFF_OUT=${OUT}_leakage
+check "leakage split" make leakage-split
+
 echo "$passed passed, $failed failed"
 for log in signoff leakage_signoff; do
     grep -h '^SIGNOFF' "$LOGS/$log.log" | tail -1
