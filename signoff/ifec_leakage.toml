@@ -112,3 +112,25 @@ workload = "test=workload,seed=1"
 [[goal]]
 figure = "leakage_power_mw"
 max    = 0.535
+
+# -----------------------------------------------------------------------------
+# Faults
+# -----------------------------------------------------------------------------
+
+# Every full adder, majority and AO32 cell swapped to SLVT, as a blanket timing fix would
+[[fault]]
+name    = "acs_cells_slvt"
+build   = "python3 tests/faults/swap_to_slvt.py build/ifec/13_leakage.v FA MAJ AO32"
+command = "make check-vt-mix VT_MIX_INPUT=build/ifec/13_leakage.v"
+says    = "vt_mix: FAIL (SLVT"
+needs   = ["build/ifec/13_leakage.v"]
+release = true
+
+# A wire-wide obstruction over the reserved M7 track nearest the middle
+[[fault]]
+name    = "reserved_track_obstructed"
+build   = "python3 tests/faults/block_reserved_track.py build/ifec/views/ifec.lef build/ifec/13_leakage.def"
+command = "make check-lef HANDOFF_LEF=build/ifec/views/ifec.lef LEF_DEF=build/ifec/13_leakage.def"
+says    = "check_lef: FAIL reserved track"
+needs   = ["build/ifec/views/ifec.lef", "build/ifec/13_leakage.def"]
+release = true

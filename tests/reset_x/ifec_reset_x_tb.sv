@@ -1,5 +1,5 @@
 // =============================================================================
-// ifec_reset_x_tb.sv: control outputs known after reset from all X
+// ifec_reset_x_tb.sv: control state known after reset from all X
 // =============================================================================
 
 `timescale 1ns / 1ps
@@ -9,7 +9,11 @@ module ifec_reset_x_tb;
   localparam realtime PERIOD       = 10ns;
   localparam int      RESET_CYCLES = 8;
   localparam int      IDLE_CYCLES  = 32;
-  localparam int      TIME_LIMIT   = 400;
+  localparam int      PAIRS        = 31;
+  localparam int      OUTPUT_PAIRS = 28;
+  localparam int      STRAY_PAIRS  = 40;
+  localparam int      DRAIN_CYCLES = 120;
+  localparam int      TIME_LIMIT   = 1000;
 
   // ---------------------------------------------------------------------------
   // Design
@@ -110,6 +114,8 @@ module ifec_reset_x_tb;
 
   bit      checking = 1'b0;
   int      samples  = 0;
+  int      pairs    = 0;
+  int      starts   = 0;
   int      unknown  [string];
   realtime first    [string];
   string   seen     [string];
@@ -142,6 +148,8 @@ module ifec_reset_x_tb;
       sample("axi_rresp",   $isunknown(axi_rresp),   $sformatf("%b", axi_rresp));
       sample("out_llr0",    out_valid === 1'b1 && $isunknown(out_llr0), $sformatf("%b", out_llr0));
       sample("out_llr1",    out_valid === 1'b1 && $isunknown(out_llr1), $sformatf("%b", out_llr1));
+      if (out_valid === 1'b1) pairs++;
+      if (out_valid === 1'b1 && out_start === 1'b1) starts++;
     end
   end
 
@@ -176,6 +184,27 @@ module ifec_reset_x_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Input stream
+  // ---------------------------------------------------------------------------
+
+  // A register of the codeword control that misses its reset shows only once
+  // pairs arrive, so the reset is followed by pairs with no codeword open,
+  // which must be ignored, and by one whole codeword. Pairs are two cycles
+  // apart, the closest spacing at 32 units.
+  task automatic send_pair(input logic start, input logic [3:0] llr0, input logic [3:0] llr1);
+    in_valid = 1'b1;
+    in_start = start;
+    in_llr0  = llr0;
+    in_llr1  = llr1;
+    @(negedge clk);
+    in_valid = 1'b0;
+    in_start = 1'bx;
+    in_llr0  = 'x;
+    in_llr1  = 'x;
+    @(negedge clk);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run
   // ---------------------------------------------------------------------------
 
@@ -194,10 +223,19 @@ module ifec_reset_x_tb;
 
   int faults = 0;
 
-  initial begin
+  task automatic expect_register(input register_t register);
     logic [31:0] data;
     logic [1:0]  response;
+    read_register(register.address, data, response);
+    $display("reset_x: %s reads 0x%08h, 0x%08h expected, response %0d", register.name, data,
+             register.value, response);
+    if (data !== register.value || response !== 2'd0) begin
+      $error("%s reads 0x%08h with response %b", register.name, data, response);
+      faults++;
+    end
+  endtask
 
+  initial begin
     $timeformat(-9, 1, " ns", 0);
     rst_n       = 1'b0;
     aresetn     = 1'b0;
@@ -220,15 +258,26 @@ module ifec_reset_x_tb;
     repeat (IDLE_CYCLES) @(negedge clk);
 
     // Reset values through the AXI4-Lite port
-    foreach (registers[i]) begin
-      read_register(registers[i].address, data, response);
-      $display("reset_x: %s reads 0x%08h, 0x%08h expected, response %0d", registers[i].name, data,
-               registers[i].value, response);
-      if (data !== registers[i].value || response !== 2'd0) begin
-        $error("%s reads 0x%08h with response %b after reset", registers[i].name, data, response);
-        faults++;
-      end
+    foreach (registers[i]) expect_register(registers[i]);
+
+    // Stray pairs, then one codeword that comes out whole and is counted
+    waiting = "the stray pairs";
+    for (int k = 0; k < STRAY_PAIRS; k++) send_pair(1'b0, 4'(k), 4'(~k));
+    if (pairs != 0) begin
+      $error("%0d output pairs from pairs with no codeword open", pairs);
+      faults++;
     end
+    waiting = "the codeword";
+    for (int k = 0; k < PAIRS; k++) send_pair(k == 0, 4'(3 * k + 1), 4'(5 * k + 2));
+    waiting = "the decoded codeword";
+    repeat (DRAIN_CYCLES) @(negedge clk);
+    $display("reset_x: %0d output pairs with %0d starts, %0d and 1 expected", pairs, starts,
+             OUTPUT_PAIRS);
+    if (pairs != OUTPUT_PAIRS || starts != 1) begin
+      $error("the codeword gave %0d output pairs with %0d starts", pairs, starts);
+      faults++;
+    end
+    expect_register('{"CODEWORDS", 8'h08, 32'd1});
 
     repeat (IDLE_CYCLES) @(negedge clk);
     checking = 1'b0;
