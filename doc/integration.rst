@@ -19,19 +19,21 @@ the specification, and the port behaviour is in the interface specification.
 2 Ports and edges
 =================
 
-The ports are placed by edge as given in the following table.
+The ports are placed by edge as given in the following table. Every signal
+pin is a rectangle on the layer given, on the die edge.
 
-=====  ==================================================  =====  ==========
-Edge   Ports                                               Pins   Clock
-=====  ==================================================  =====  ==========
-West   ``clk``, ``rst_n``, ``in_valid``, ``in_start``,     12     ``clk``
+=====  ==================================================  =====  =====  ==========
+Edge   Ports                                               Pins   Layer  Clock
+=====  ==================================================  =====  =====  ==========
+West   ``clk``, ``rst_n``, ``in_valid``, ``in_start``,     12     M4     ``clk``
        ``in_llr0[3:0]``, ``in_llr1[3:0]``
-East   ``out_valid``, ``out_start``, ``out_llr0[5:0]``,    14     ``clk``
+East   ``out_valid``, ``out_start``, ``out_llr0[5:0]``,    14     M4     ``clk``
        ``out_llr1[5:0]``
-North  ``aclk``, ``aresetn``, ``axi_*`` (8-bit address,    100    ``aclk``
+North  ``aclk``, ``aresetn``, ``axi_*`` (8-bit address,    100    M5     ``aclk``
        32-bit data)
-South  ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``  33     both
-=====  ==================================================  =====  ==========
+South  ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``  33     M5     both
+Top    ``VDD``, ``VSS``                                    17     M9     none
+=====  ==================================================  =====  =====  ==========
 
 Every output comes straight from a flip-flop. The input stream has no
 back-pressure, and the demapper must keep to the input contract of section
@@ -78,24 +80,42 @@ Reset                      Seen at the ports
 A pulse of one ``clk`` cycle on ``rst_n`` is enough, and the block stretches
 it for the ``aclk`` domain itself.
 
+At power-up both clocks must run before either reset is released. The
+sequence that the four-state reset simulation uses is the following.
+
+1. Both clocks run, with ``rst_n`` and ``aresetn`` at 0.
+2. Both resets are held at 0 for 8 ``aclk`` cycles (16 ``clk`` cycles).
+3. Both resets rise together after a falling edge of ``aclk``.
+4. The first AXI4-Lite request is made 32 ``clk`` cycles later.
+
+After that sequence every output and every register read is known and equal
+to its reset value. Shorter sequences follow from section 4 of the interface
+specification but were not simulated from an unknown state.
+
+An input pair is taken from the first ``clk`` edge at which ``rst_n`` is 1,
+as section 4.1 of the interface specification gives.
+
 5 Port budgets
 ==============
 
-The block is constrained to the budgets in the following table, which count
-from the mean arrival of the clock at the block's registers.
+Each edge is constrained to the budgets in the following table, which count
+from the mean arrival of the clock at the block's registers. The delay is
+what the chip may spend outside the block, in the given mode.
 
-==================================  ========  =============================  ======================
-Ports                               Clock     Delay outside the block        Mode
-==================================  ========  =============================  ======================
-``rst_n``, ``in_*``                 ``clk``   480 ps input delay             ``func``
-``out_*``                           ``clk``   540 ps output delay            ``func``
-``aresetn``, ``axi_*``              ``aclk``  1.3 ns input and output delay  ``func``
-``scan_*``                          both      4 ns input and output delay    ``shift``
-==================================  ========  =============================  ======================
+=====  ==================================  ========  =============================  =========
+Edge   Ports                               Clock     Delay outside the block        Mode
+=====  ==================================  ========  =============================  =========
+West   ``rst_n``, ``in_*``                 ``clk``   480 ps input delay             ``func``
+East   ``out_*``                           ``clk``   540 ps output delay            ``func``
+North  ``aresetn``, ``axi_*``              ``aclk``  1.3 ns input and output delay  ``func``
+South  ``scan_*``                          both      4 ns input and output delay    ``shift``
+=====  ==================================  ========  =============================  =========
 
 Every input is assumed to be driven by ``BUFx2_ASAP7_75t_R``, and every output
 to drive 5 fF. A weaker driver or a heavier load is not covered by the
-block's timing.
+block's timing. In mode ``func`` the scan ports are timed against ``clk``
+with the west and east budgets, so that no path is left untimed, although
+the tester never runs them at speed.
 
 6 Routing over the block
 ========================
@@ -112,49 +132,85 @@ a chip wire on one of them clears every shape of the block.
 7 Power
 =======
 
-The supply pins are the M9 straps of VDD and VSS. Static IR drops of the chip
-grid and of the block add, so the total budget must be shared between the
-levels. The specification limits the block's own share to 3% of the supply on
-each net, from its M9 pins to its cells, at the power of the sustained
-workload with 3 mW counted for each SRAM. The chip must allot the rest of the
-supply tolerance to its own grid, up to those pins.
+The supply pins are vertical M9 straps, 1.6 um wide, which run over the whole
+height of the core from y = 2.15 um to y = 149.59 um. There are 8 ``VDD``
+straps centred at x = 14.96 um plus multiples of 21.6 um, and 9 ``VSS``
+straps centred at x = 4.16 um plus multiples of 21.6 um, so the nets
+alternate every 10.8 um. The straps are joined through an M8 mesh of the same
+width and pitch to the M7, M6 and M5 straps and the M1 and M2 rails.
+
+The block's drop was measured with every M9 strap held at the supply over
+its whole length. The chip grid must therefore connect to every strap of
+each net, and any drop along a strap between the chip's contacts counts
+against the chip's share, not the block's.
+
+Static IR drops of the chip grid and of the block add, so the total budget
+must be shared between the levels. The specification limits the block's own
+share to 3% of the supply on each net, from its M9 pins to its cells, at the
+power of the sustained workload with 3 mW counted for each SRAM. The block
+takes 1.92% (13.4 mV at 0.7 V, run R05) of that 3%. The chip must allot the
+rest of the supply tolerance to its own grid, up to those pins.
 
 8 Hand-off views
 ================
 
-The views are built from the final database into ``build/ifec/views/`` by
-``make views``, and ``make check-lef`` checks the LEF against the routed
-layout and the free M7 tracks. The files are given in the following table.
+The handed-off database is the leakage-recovered layout, stage
+``13_leakage``. It is the signed-off routed layout with cells swapped to
+higher threshold flavours, and no cell or wire moved. ``make views`` writes
+every view from it into ``build/ifec/views/``, and the files are given in the
+following table.
 
-==================  ============================================================
-File                Content
-==================  ============================================================
-``ifec.gds``        Full layout with the standard cells merged in
-``ifec.lef``        Outline, pins, M9 supply straps and obstructions
-``ifec_ss.lib``     Timing model at SS 0.63 V 100 C
-``ifec_ff.lib``     Timing model at FF 0.77 V 0 C
-``ifec.v``          Verilog of the routed block, without fill and tap cells
-``ifec.spef``       Parasitics of the routed block, used at both corners
-``ifec.sdc``        Constraints of mode ``func`` as applied to the layout
-``ifec_shift.sdc``  Constraints of mode ``shift`` as applied to the layout
-==================  ============================================================
+=====================  ============================================================
+File                   Content
+=====================  ============================================================
+``ifec.gds``           Full layout with the standard cells merged in
+``ifec.lef``           Outline, pins, M9 supply straps and obstructions, with the
+                       free M7 tracks open
+``ifec.v``             Verilog of the routed block, without fill and tap cells
+``ifec.spef``          Parasitics extracted from the handed-off database
+``ifec.sdc``           Constraints of mode ``func`` as applied to the layout
+``ifec_shift.sdc``     Constraints of mode ``shift`` as applied to the layout
+``ifec_func_ss.lib``   Timing model, mode ``func``, SS 0.63 V 100 C
+``ifec_func_ff.lib``   Timing model, mode ``func``, FF 0.77 V 0 C
+``ifec_shift_ss.lib``  Timing model, mode ``shift``, SS 0.63 V 100 C
+``ifec_shift_ff.lib``  Timing model, mode ``shift``, FF 0.77 V 0 C
+``ifec_vt_mix.rpt``    Threshold flavour counts in total and by region
+``MANIFEST.txt``       Size, SHA-256, database and commit of every file above
+=====================  ============================================================
+
+``make check-lef`` checks the LEF against the routed layout and the free M7
+tracks. ASAP7 has one set of extraction rules, so one SPEF serves both
+corners.
 
 Each timing model is written with its own corner alone loaded, from the
-routed parasitics and the functional constraints without the input drivers,
-so that no arc contains the driver of a port. Input setup and hold and the
+parasitics and the constraints of its mode without the input drivers, so
+that no arc contains the driver of a port. Input setup and hold and the
 output delays count from the clock pins, and contain the block's clock
 insertion delay. The setup and hold values already contain the block's
 derates. The output delays and the clock tree delays contain none, so chip
 timing must derate the cell delays of ``ifec`` as it does its own, and must
-not derate its checks.
+not derate its checks. The ``shift`` models carry the setup and hold arcs of
+every ``scan_in`` pin and the clock-to-output arcs of every ``scan_out`` pin.
 
-The SRAM macro has a typical-only timing model, derated by 10% in the block,
-and every timing figure of the block that passes through an SRAM is an
-estimate. The kit ships no layout for the macro, so the GDS does not contain
-one.
+``scan_en`` is held by case analysis in both modes, at 0 in ``func`` and at 1
+in ``shift``, so no model has an arc for it and the block's sign-off does not
+time its transitions. The tester must change ``scan_en`` only while both
+clocks are stopped, and let it settle through its buffer tree before the
+next clock edge.
 
-9 Measured figures
-==================
+9 SRAM view
+===========
+
+The SRAM macro of the kit has a typical-only timing and power view and no
+layout. In the block its cell delays are derated by 10% instead of 5%, and
+every figure that rests on the view is an estimate, namely the timing of
+the SRAM read and write paths, the power of the workload (the SRAMs take
+about half of it), the IR drop that follows from that power, and the SRAM
+share of the leakage. The GDS does not contain the macro's layout, and DRC
+and LVS treat it as a black box.
+
+10 Measured figures
+===================
 
 The figures at the pins, from the sign-off run R05 of commit 707060d, are
 given in the following table. They rest on a typical-only SRAM model where a
