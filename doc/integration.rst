@@ -148,7 +148,7 @@ Static IR drops of the chip grid and of the block add, so the total budget
 must be shared between the levels. The specification limits the block's own
 share to 3% of the supply on each net, from its M9 pins to its cells, at the
 power of the sustained workload with 3 mW counted for each SRAM. The block
-takes 1.92% (13.4 mV at 0.7 V, run R05) of that 3%. The chip must allot the
+takes 1.91% (13.4 mV at 0.7 V, run R08) of that 3%. The chip must allot the
 rest of the supply tolerance to its own grid, up to those pins.
 
 8 Hand-off views
@@ -212,9 +212,9 @@ and LVS treat it as a black box.
 10 Measured figures
 ===================
 
-The figures at the pins, from the sign-off run R05 of commit 707060d, are
-given in the following table. They rest on a typical-only SRAM model where a
-path passes through a macro.
+The figures of the handed-off block, from the release sign-off run R08 of
+commit 53dec5c, are given in the following table. They rest on the
+typical-only SRAM view where a path passes through a macro.
 
 =========================================  ==================================
 Figure                                     Value
@@ -222,11 +222,11 @@ Figure                                     Value
 Die                                        189.702 x 151.740 um
 Clock latency, SS (sign-off figure)        252 ps
 Port skew at the port registers            21.3 ps
-Setup slack, func, SS                      +35.7 ps
+Setup slack, func, SS                      +15.2 ps
 Hold slack, func, FF                       +7.9 ps
-Power of the sustained workload, TT        40.8 mW, SRAMs 21.6 mW of it
-Leakage at TT 25 C                         0.541 mW
-Static IR drop of the block                1.92% (13.4 mV)
+Power of the sustained workload, TT        40.7 mW, SRAMs 21.6 mW of it
+Leakage at TT 25 C                         0.528 mW, SRAMs 0.516 mW of it
+Static IR drop of the block                1.91% (13.4 mV) on VSS
 =========================================  ==================================
 
 The chip's own share of the IR budget is what the chip's supply tolerance
