@@ -5,15 +5,12 @@
 R08 Release 1.0
 ===============
 
-A fresh checkout of commit 53dec5c ran ``make signoff`` with 8 threads. The
-first call asked for ``--release --record``, which the sign-off command
-refuses together, so it rebuilt from RTL to GDS, the leakage recovery and the
-views of the recovered database in 8 minutes and then stopped at the
-sign-off. The second call, with ``SIGNOFF_ARGS=--release`` in the same
-checkout, found every stage current and ran the sign-off command with the
-release bars on both configurations, the project's own checks on each
-database and the reports of this record, in 68 minutes. Its summary lines
-were the following.
+A fresh checkout of commit 53dec5c, with an empty build folder, ran
+``make signoff THREADS=8 SIGNOFF_ARGS=--release`` once: the rebuild from RTL
+to GDS, the leakage recovery and the views of the recovered database, the
+sign-off command with the release bars on both configurations, the project's
+own checks on each database, and the reports of this record. It took 72
+minutes and ended with the lines below.
 
 .. code-block:: text
 
@@ -44,6 +41,12 @@ Vt mix RVT / LVT / SLVT          74.6/22.0/3.4%  84.7/15.1/0.2%
 Die area                         28,785 um2      28,785 um2
 ===============================  ==============  ==============
 
+An earlier checkout of the same commit gave the same verdicts and the same
+figures in two calls, because the first asked for ``--release --record``,
+which the sign-off command refuses together. Its worst-path tables are
+byte-identical to these, and its views differ only in the GDS checksum,
+since the stream holds its write date.
+
 The leakage split comes from ``make leakage-split`` on the power reports of
 the two runs, and the Vt mix of the handed-off database from
 ``build/ifec/views/ifec_vt_mix.rpt``, whose total is the following.
@@ -62,7 +65,7 @@ The hand-off manifest begins as follows.
    commit    53dec5c
 
    file                     bytes  sha256 (first 16)  database
-   ifec.gds              98228070  37fc3865acfcf9c6   13_leakage
+   ifec.gds              98228070  bc9ed37b59f88b29   13_leakage
    ifec.v                 5848513  bbcd3486fa8980f6   13_leakage
    ifec.lef                 62295  8c191da34328a30d   13_leakage
    ifec_func_ss.lib        350943  1571786e3fa194b5   13_leakage
@@ -184,7 +187,10 @@ shift hold FF  all paths            ``axi_wdata[0]``                            
 Not checked
 -----------
 
-The drc check of each configuration sampled 61 of the die's 304 windows. The
+The drc check of each configuration sampled 61 of the die's 304 windows. Two
+more draws of 61 windows on the handed-off layout (``--only drc --seed 2``
+and ``--seed 3``, run on the earlier checkout) passed as well, and their
+overlap with the release draw was not counted. The
 SRAM is a black box in DRC and LVS, ASAP7 has no LVS deck (the check traced
 metal and vias to the cells' pins), and every figure through an SRAM rests on
 its typical-only view. ``scan_en`` transitions are not timed in either mode.
