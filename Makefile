@@ -214,6 +214,19 @@ leakage-split:
 	python3 scripts/leakage_split.py build/signoff/ifec/power/instances.tsv \
 	  build/signoff/ifec_leakage/power/instances.tsv
 
+# Clock offset of each SRAM and the slacks of its paths, from which the
+# specification derives the clock offset windows (by default from the
+# database it derives them from)
+SRAM_DEF  ?= $(BUILD)/13_leakage.def
+SRAM_SPEF ?= $(BUILD)/13_leakage.spef
+
+sram-paths:
+	@mkdir -p $(REPORTS) $(BUILD)/logs
+	BUILD=$(BUILD) DEF=$(SRAM_DEF) SPEF=$(SRAM_SPEF) $(LAYOUT_SHELL) scripts/sram_paths.tcl \
+	  > $(BUILD)/logs/sram_paths.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/sram_paths.log; exit 1; }
+	@sed -n '/^SRAM paths/,$$p' $(BUILD)/logs/sram_paths.log | tee $(REPORTS)/sram_paths_$(basename $(notdir $(SRAM_DEF))).txt
+
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
@@ -228,4 +241,4 @@ signoff: gds leakage views
 
 .PHONY: floorplan scan gplace stitch place groute cts route eco final gds picture ci signoff \
         leakage views handoff check-scan-shift check-reset-rtl check-reset-netlist check-vt-mix \
-        check-floorplan check-clock-skew check-lef worst-paths leakage-split
+        check-floorplan check-clock-skew check-lef worst-paths leakage-split sram-paths

@@ -578,6 +578,38 @@ clock pins, within 60 ps (5% of the ``clk`` period) at SS and FF, and the
 mean register arrivals of the two clocks within 30 ps of each other. The
 clock skew check of ``make signoff`` holds the routed block to both.
 
+Each SRAM clock pin must also arrive within a window of the mean ``clk``
+arrival at the registers, at SS and at FF. The windows come from the SRAM
+paths of the leakage-recovered database of release 1.0 (``13_leakage``,
+mode ``func``, as ``make sram-paths`` reports them). A pin that arrives
+later by d loses d of write hold (registers into the SRAM) and of read
+setup (SRAM to registers). A pin that arrives earlier by d loses d of write
+setup and of read hold. The read hold is counted without the SRAM's own
+clock-to-output (196.2 ps after the 10% derate), because the view is typical
+only and the macro at FF may be faster by an amount that no view gives. Each
+window is therefore the offset less the smaller of write setup and read hold
+without clock-to-output, up to the offset plus the smaller of write hold and
+read setup, rounded inward to whole picoseconds. The measured figures and
+the windows are given in the following table.
+
+==========================  ======  ========  ========  =======  ========  =======  ==============
+SRAM (``u_store.``)         Corner  Offset    Wr setup  Wr hold  Rd setup  Rd hold  Window
+==========================  ======  ========  ========  =======  ========  =======  ==============
+``u_bank0_high.u_macro``    SS      -59.1     674.0     106.0    195.2     242.6    -105 to +46
+``u_bank0_low.u_macro``     SS      -33.6     709.5     111.3    167.9     224.9    -62 to +77
+``u_bank1_high.u_macro``    SS      -47.0     643.6     109.7    171.8     239.9    -90 to +62
+``u_bank1_low.u_macro``     SS      -32.9     693.6     113.0    150.2     245.8    -82 to +80
+``u_bank0_high.u_macro``    FF      -41.7     904.5     25.0     571.8     205.8    -51 to -17
+``u_bank0_low.u_macro``     FF      -17.8     927.4     26.3     538.9     210.4    -32 to +8
+``u_bank1_high.u_macro``    FF      -31.2     898.1     24.8     555.3     209.8    -44 to -7
+``u_bank1_low.u_macro``     FF      -17.0     926.9     26.8     533.8     222.8    -43 to +9
+==========================  ======  ========  ========  =======  ========  =======  ==============
+
+All figures are in ps. The write hold at FF binds the late side, and the
+read hold without clock-to-output the early side at FF, so a pin moved one
+buffer up its tree falls outside its window while the skew limits above can
+still pass. The clock skew check holds each pin to its window.
+
 Clock gates are the kit's ICG cells behind ``ifec_clock_gate``. They gate
 the input buffer slots, each ACS array while no codeword is in flight, the
 output buffer slots and the register file.

@@ -10,6 +10,17 @@ source flow/config.tcl
 set clock_skew_limit    60.0
 set clock_balance_limit 30.0
 
+# Window of each SRAM clock pin's offset from the mean clk arrival at the
+# registers, in ps, at SS and FF (specification, section 10). A later pin
+# loses write hold and read setup; an earlier one loses write setup and read
+# hold, counted without the SRAM's typical-only clock-to-output.
+set sram_offset_windows {
+    u_store.u_bank0_high.u_macro {ss {-105 46} ff {-51 -17}}
+    u_store.u_bank0_low.u_macro  {ss {-62 77}  ff {-32 8}}
+    u_store.u_bank1_high.u_macro {ss {-90 62}  ff {-44 -7}}
+    u_store.u_bank1_low.u_macro  {ss {-82 80}  ff {-43 9}}
+}
+
 define_corners {*}$corners
 read_lef $tech_lef
 foreach lef $cell_lefs {
@@ -79,6 +90,7 @@ puts [format "%-6s %-6s %-9s %6s %9s %9s %9s %9s" \
 
 set failures {}
 set means [dict create]
+set macro_pins [dict create]
 foreach clock [lmap clock [all_clocks] {get_name $clock}] {
     set source [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
     set groups [dict create registers {} macros {}]
@@ -104,6 +116,7 @@ foreach clock [lmap clock [all_clocks] {get_name $clock}] {
     if {$direct > 0} {
         lappend failures "$clock has no tree: $direct sinks hang on the port $source"
     }
+    dict set macro_pins $clock [dict get $groups macros]
 
     foreach corner $corners {
         dict for {kind pins} $groups {
@@ -149,10 +162,43 @@ dict for {corner clocks} $means {
     }
 }
 
+# Each SRAM clock pin against its window, from the registers' mean arrival
+set seen {}
+foreach clock [dict keys $macro_pins] {
+    foreach pin [dict get $macro_pins $clock] {
+        set name [get_full_name [$pin instance]]
+        if {$clock ne "clk" || ![dict exists $sram_offset_windows $name]} {
+            lappend failures "$name is clocked by $clock and has no clock offset window"
+            continue
+        }
+        lappend seen $name
+        foreach corner $corners {
+            set arrival [rise_arrival $pin $clock $corner]
+            if {$arrival eq "" || ![dict exists $means $corner clk]} {
+                lappend failures "no clock offset of $name at $corner"
+                continue
+            }
+            set offset [expr {$arrival - [dict get $means $corner clk]}]
+            lassign [dict get $sram_offset_windows $name $corner] low high
+            puts [format "SRAM clock offset %-28s at %s: %7.1f ps, window %5.0f to %4.0f ps" \
+                $name $corner $offset $low $high]
+            if {$offset < $low || $offset > $high} {
+                lappend failures [format "clock offset of %s at %s is %.1f ps, outside %.0f to %.0f ps" \
+                    $name $corner $offset $low $high]
+            }
+        }
+    }
+}
+foreach name [dict keys $sram_offset_windows] {
+    if {$name ni $seen} {
+        lappend failures "SRAM $name is not a clock sink"
+    }
+}
+
 if {[llength $failures] > 0} {
     foreach failure $failures {
         puts "FAIL: $failure"
     }
     exit 1
 }
-puts "PASS: every clock has a built tree within the skew and balance limits"
+puts "PASS: every clock has a built tree within the skew and balance limits, and every SRAM clock pin within its offset window"
