@@ -12,6 +12,7 @@ include tools/layout.mk
 include tools/equiv.mk
 include tools/leakage.mk
 include tools/views.mk
+include tools/eco.mk
 
 # -----------------------------------------------------------------------------
 # Content stamps
@@ -74,7 +75,7 @@ $(BUILD)/klayout.lyt: $(ASAP7)/KLayout/asap7.lyt
 	  --lef-files $(KIT_LEFS) --reference-dir $(BUILD)
 
 # The kit has no layout for the SRAM, so its cell is left empty as a black box
-$(BUILD)/11_final.gds $(BUILD)/13_leakage.gds: $(BUILD)/%.gds: $(BUILD)/%.def $(BUILD)/klayout.lyt
+$(BUILD)/11_final.gds $(BUILD)/13_leakage.gds $(BUILD)/15_scan_enable.gds: $(BUILD)/%.gds: $(BUILD)/%.def $(BUILD)/klayout.lyt
 	cd $(BUILD) && GDS_ALLOW_EMPTY='fakeram7_64x256' klayout -zz \
 	  -rd design_name=ifec -rd in_def=$*.def -rd in_files="$(KIT_GDS)" \
 	  -rd seal_file= -rd layer_map= -rd tech_file=klayout.lyt -rd out_file=$*.gds \
@@ -93,6 +94,20 @@ STAGE_INPUTS_13_leakage = $(LAYOUT_COMMON) $(LEAKAGE_TOOL_FILES) flow/13_leakage
 $(BUILD)/13_leakage.hash: $(STAGE_INPUTS_13_leakage)
 
 leakage: $(BUILD)/13_leakage.gds
+
+# -----------------------------------------------------------------------------
+# Scan enable repair
+# -----------------------------------------------------------------------------
+
+# The shift mode of release 1.1 times the scan enable; its hold into the SE
+# pins is repaired on the leakage-recovered database, with the parasitics
+# that the views stage extracted from it
+STAGE_INPUTS_15_scan_enable = $(LAYOUT_COMMON) $(ECO_TOOL_FILES) flow/15_scan_enable.tcl \
+                              constraints/shift_se.sdc $(BUILD)/13_leakage.odb $(BUILD)/13_leakage.spef
+
+$(BUILD)/15_scan_enable.hash: $(STAGE_INPUTS_15_scan_enable)
+
+scan-enable: $(BUILD)/15_scan_enable.gds
 
 # -----------------------------------------------------------------------------
 # Hand-off views
@@ -240,5 +255,5 @@ signoff: gds leakage views
 	scripts/signoff.sh
 
 .PHONY: floorplan scan gplace stitch place groute cts route eco final gds picture ci signoff \
-        leakage views handoff check-scan-shift check-reset-rtl check-reset-netlist check-vt-mix \
+        leakage scan-enable views handoff check-scan-shift check-reset-rtl check-reset-netlist check-vt-mix \
         check-floorplan check-clock-skew check-lef worst-paths leakage-split sram-paths

@@ -618,8 +618,15 @@ Hold at the SRAM inputs is met first by clock skew toward the macros and
 then by hold buffers in the channel. About 900 macro inputs may need up to
 five buffers each at FF.
 
-In mode ``shift`` the tester drives ``clk`` and ``aclk`` at 100 MHz with
-``scan_en`` at 1. Scan capture is not a sign-off mode.
+In mode ``shift`` the tester drives ``clk`` and ``aclk`` at 100 MHz.
+``scan_en`` is 1 while the chains shift and falls to 0 for the capture
+pulse, with the clocks running. From release 1.1 the shift constraints
+(``constraints/shift_se.sdc``) time ``scan_en`` as an input on the shift
+clocks with the mode's port budget, 0 to 4.0 ns, like every other port of
+the mode, so its setup and hold into every SE pin are timed at SS and FF,
+and the capture paths at the 10 ns period. Release 1.0 held ``scan_en`` at 1
+by case analysis (``constraints/shift.sdc``), which left its transitions
+untimed.
 
 11 ACS loop timing
 ==================
