@@ -113,41 +113,42 @@ scan-enable: $(BUILD)/15_scan_enable.gds
 # Hand-off views
 # -----------------------------------------------------------------------------
 
-# Every view comes from the leakage-recovered database, 13_leakage
+# Every view comes from the scan enable repair of the leakage-recovered
+# database, 15_scan_enable, with the shift constraints that time the enable
 VIEWS      = $(BUILD)/views
 VIEW_FILES = $(addprefix $(VIEWS)/ifec,.gds .v .lef .spef .sdc _shift.sdc \
                _func_ss.lib _func_ff.lib _shift_ss.lib _shift_ff.lib _vt_mix.rpt)
 
 STAGE_INPUTS_14_spef     = $(LAYOUT_COMMON) $(VIEW_TOOL_FILES) flow/14_spef.tcl $(BUILD)/13_leakage.odb
-STAGE_INPUTS_14_abstract = $(LAYOUT_COMMON) $(VIEW_TOOL_FILES) flow/14_abstract.tcl $(BUILD)/13_leakage.odb
-STAGE_INPUTS_14_model    = $(LAYOUT_COMMON) $(VIEW_TOOL_FILES) flow/14_model.tcl constraints/shift.sdc \
-                           $(BUILD)/13_leakage.odb $(BUILD)/13_leakage.spef
-STAGE_INPUTS_14_sdc      = $(LAYOUT_COMMON) $(VIEW_TOOL_FILES) flow/14_sdc.tcl constraints/shift.sdc \
-                           $(BUILD)/13_leakage.odb $(BUILD)/13_leakage.spef
+STAGE_INPUTS_14_abstract = $(LAYOUT_COMMON) $(VIEW_TOOL_FILES) flow/14_abstract.tcl $(BUILD)/15_scan_enable.odb
+STAGE_INPUTS_14_model    = $(LAYOUT_COMMON) $(VIEW_TOOL_FILES) flow/14_model.tcl constraints/shift_se.sdc \
+                           $(BUILD)/15_scan_enable.odb $(BUILD)/15_scan_enable.spef
+STAGE_INPUTS_14_sdc      = $(LAYOUT_COMMON) $(VIEW_TOOL_FILES) flow/14_sdc.tcl constraints/shift_se.sdc \
+                           $(BUILD)/15_scan_enable.odb $(BUILD)/15_scan_enable.spef
 
 $(foreach stage,14_spef 14_abstract 14_model 14_sdc, \
   $(eval $(BUILD)/$(stage).hash: $(STAGE_INPUTS_$(stage))))
 
 $(BUILD)/10_eco.spef: $(BUILD)/10_eco.odb ;
 
-$(VIEWS)/ifec.v: $(BUILD)/13_leakage.v
-$(VIEWS)/ifec.spef: $(BUILD)/13_leakage.spef
-$(VIEWS)/ifec.gds: $(BUILD)/13_leakage.gds
+$(VIEWS)/ifec.v: $(BUILD)/15_scan_enable.v
+$(VIEWS)/ifec.spef: $(BUILD)/15_scan_enable.spef
+$(VIEWS)/ifec.gds: $(BUILD)/15_scan_enable.gds
 $(VIEWS)/ifec.v $(VIEWS)/ifec.spef $(VIEWS)/ifec.gds:
 	@mkdir -p $(@D)
 	cp $< $@
 
 # A missed target stops the hand-off, with the report shown
-$(VIEWS)/ifec_vt_mix.rpt: $(BUILD)/13_leakage.def scripts/vt_mix_report.py
+$(VIEWS)/ifec_vt_mix.rpt: $(BUILD)/15_scan_enable.def scripts/vt_mix_report.py
 	@mkdir -p $(@D)
 	python3 scripts/vt_mix_report.py $< > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	@mv $@.new $@
 	@grep -e '^total' -e '^Vt mix' $@
 
 $(VIEWS)/MANIFEST.txt: $(VIEW_FILES) scripts/view_manifest.py
-	python3 scripts/view_manifest.py --design ifec --database 13_leakage --output $@ $(VIEW_FILES)
+	python3 scripts/view_manifest.py --design ifec --database 15_scan_enable --output $@ $(VIEW_FILES)
 
-views handoff: leakage $(VIEWS)/MANIFEST.txt
+views handoff: scan-enable $(VIEWS)/MANIFEST.txt
 	@cat $(VIEWS)/MANIFEST.txt
 
 # -----------------------------------------------------------------------------

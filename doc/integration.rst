@@ -54,8 +54,18 @@ coincident rising edge of ``clk``, at the block pins and at every corner. The
 block's constraints add this skew to the uncertainty of the crossing paths.
 A larger skew can cause hold failures that no block report shows.
 
-In mode ``shift`` the tester drives both clocks at 100 MHz with ``scan_en``
-at 1. The 16 scan chains each stay within one clock domain.
+In mode ``shift`` the tester drives both clocks at 100 MHz. ``scan_en`` is
+1 while the chains shift and falls to 0 for the capture pulse while the
+clocks run; section 5 gives what the chip must deliver at its pin. The 16
+scan chains each stay within one clock domain.
+
+The SRAM clock pins arrive before the registers, by design, so that the
+SRAM inputs need fewer hold buffers. Their offsets from the mean ``clk``
+arrival at the registers lie between -59.1 and -32.9 ps at SS and between
+-41.7 and -17.0 ps at FF on the handed-off database; section 10 of the
+specification gives each pin's window, and the clock skew check holds the
+block to it. The block's views contain these offsets, and chip integration
+need not act on them.
 
 4 Resets
 ========
@@ -111,6 +121,19 @@ North  ``aresetn``, ``axi_*``              ``aclk``  1.3 ns input and output del
 South  ``scan_*``                          both      4 ns input and output delay    ``shift``
 =====  ==================================  ========  =============================  =========
 
+``scan_en`` is timed in mode ``shift`` from release 1.1 as an input on
+``clk`` with the south budget: the chip must make it change no earlier than
+the mean ``clk`` arrival at the block's registers and no later than 4.0 ns
+after it, for each edge at which it changes, at SS and at FF. The mean
+arrival is the clock latency of section 10 after the ``clk`` pin edge, and
+the ``shift`` timing models give the same requirement as setup and hold arcs
+of ``scan_en`` against ``clk``. The chip's ``scan_en`` must therefore hold
+its old value for at least that latency after the edge at the ``clk`` pin. A
+scan enable launched by a register whose clock arrives no earlier than the
+``clk`` pin edge plus that latency meets it by itself. The clocks need not be
+stopped while it changes. In mode ``func``
+``scan_en`` is held at 0.
+
 Every input is assumed to be driven by ``BUFx2_ASAP7_75t_R``, and every output
 to drive 5 fF. A weaker driver or a heavier load is not covered by the
 block's timing. In mode ``func`` the scan ports are timed against ``clk``
@@ -154,11 +177,12 @@ rest of the supply tolerance to its own grid, up to those pins.
 8 Hand-off views
 ================
 
-The handed-off database is the leakage-recovered layout, stage
-``13_leakage``. It is the signed-off routed layout with cells swapped to
-higher threshold flavours, and no cell or wire moved. ``make views`` writes
-every view from it into ``build/ifec/views/``, and the files are given in the
-following table.
+The handed-off database of release 1.1 is stage ``15_scan_enable``. It is
+the leakage-recovered layout (``13_leakage``: the signed-off routed layout
+with cells swapped to higher threshold flavours, no cell or wire moved) with
+one delay cell added where the scan enable tree starts, and the two nets at
+that cell routed again. ``make views`` writes every view from it into
+``build/ifec/views/``, and the files are given in the following table.
 
 =====================  ============================================================
 File                   Content
@@ -190,13 +214,9 @@ insertion delay. The setup and hold values already contain the block's
 derates. The output delays and the clock tree delays contain none, so chip
 timing must derate the cell delays of ``ifec`` as it does its own, and must
 not derate its checks. The ``shift`` models carry the setup and hold arcs of
-every ``scan_in`` pin and the clock-to-output arcs of every ``scan_out`` pin.
-
-``scan_en`` is held by case analysis in both modes, at 0 in ``func`` and at 1
-in ``shift``, so no model has an arc for it and the block's sign-off does not
-time its transitions. The tester must change ``scan_en`` only while both
-clocks are stopped, and let it settle through its buffer tree before the
-next clock edge.
+every ``scan_in`` pin and of ``scan_en``, and the clock-to-output arcs of
+every ``scan_out`` pin. The ``func`` models hold ``scan_en`` at 0 and have
+no arc for it.
 
 9 SRAM view
 ===========

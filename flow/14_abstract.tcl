@@ -6,7 +6,7 @@ source flow/config.tcl
 
 set views $build/views
 file mkdir $views
-read_db $build/13_leakage.odb
+read_db $build/15_scan_enable.odb
 
 set block [ord::get_db_block]
 set tech  [$block getTech]

@@ -7,6 +7,9 @@ source flow/config.tcl
 set mode   $::env(MODE)
 set corner $::env(CORNER)
 
+# The shift mode of release 1.1 times the scan enable
+set mode_sdc [dict get {func constraints/func.sdc shift constraints/shift_se.sdc} $mode]
+
 # -----------------------------------------------------------------------------
 # One corner only
 # -----------------------------------------------------------------------------
@@ -17,8 +20,8 @@ set libs [dict get [dict create ss $slow_libs ff $fast_libs] $corner]
 foreach lib $libs {
     read_liberty $lib
 }
-read_db $build/13_leakage.odb
-read_spef $build/13_leakage.spef
+read_db $build/15_scan_enable.odb
+read_spef $build/15_scan_enable.spef
 
 # -----------------------------------------------------------------------------
 # Constraints without input drivers
@@ -26,7 +29,7 @@ read_spef $build/13_leakage.spef
 
 # The model would count the driver of the clock port into every arc, so the
 # set_driving_cell lines are left out of a run-time copy of the constraints
-set channel [open constraints/$mode.sdc]
+set channel [open $mode_sdc]
 set lines [split [read $channel] \n]
 close $channel
 set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}]

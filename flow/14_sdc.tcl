@@ -6,6 +6,9 @@ source flow/config.tcl
 
 set mode $::env(MODE)
 
+# The shift mode of release 1.1 times the scan enable
+set mode_sdc [dict get {func constraints/func.sdc shift constraints/shift_se.sdc} $mode]
+
 # -----------------------------------------------------------------------------
 # Routed block at both corners
 # -----------------------------------------------------------------------------
@@ -17,9 +20,9 @@ foreach lib $slow_libs {
 foreach lib $fast_libs {
     read_liberty -corner [lindex $corners 1] $lib
 }
-read_db $build/13_leakage.odb
+read_db $build/15_scan_enable.odb
 foreach corner $corners {
-    read_spef -corner $corner $build/13_leakage.spef
+    read_spef -corner $corner $build/15_scan_enable.spef
 }
 
 # -----------------------------------------------------------------------------
@@ -29,7 +32,7 @@ foreach corner $corners {
 # The port budgets count from the mean clock arrival at the registers of the
 # built tree, and the written file holds the reference pins that were chosen
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $mode_sdc
 set_propagated_clock [all_clocks]
 
 report_worst_slack -max
