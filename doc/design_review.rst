@@ -13,7 +13,9 @@ The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. They worked concrete cases
 through it and recomputed its budgets. A second review of the revised plan
 added four cases (R2-1 to R2-4). Every finding was fixed in the plan, and the
-specification and the interface specification now carry the fixes.
+specification and the interface specification now carry the fixes. Two
+findings on release 1.0 (R3-1 and R3-2) were fixed in release 1.1 by an ECO
+on the handed-off database and a stricter clock check.
 
 The findings are summarized in the following table. The last column names the
 testbench run, assertion, check or run record that covers each one.
@@ -50,6 +52,10 @@ R2-3   Request taken at the edge where the core   medium    Request completes wi
        reset is first seen                                  counters, readies then low             every ``aclk`` edge
 R2-4   One-cycle reset leaves a stale valid       medium    Valids clear while pin or copy is      One-cycle pulses in the ``core_reset``
                                                             active                                 and ``register_reset`` runs
+R3-1   Scan enable transitions untimed; a SE pin  high      Shift constraints time ``scan_en``;    Sign-off of ``ifec_scan_enable``
+       on the port net misses hold                          delay cell where its tree starts       (shift goals), SE report of the stage
+R3-2   SRAM clock offset from the registers       medium    Offset window for each SRAM pin,       ``make check-clock-skew``, fault
+       unbounded                                            derived from the SRAM path slacks      ``sram_clock_on_early_branch``
 =====  =========================================  ========  =====================================  ======================================
 
 2 Findings
@@ -235,6 +241,31 @@ for a dropped codeword. Valid outputs are now held clear while either the
 pin or its copy is active (section 7 of the specification). A run applies a
 one-cycle pulse while ``out_valid`` is high and asserts that no pair of the
 dropped codeword is sent.
+
+2.15 R3-1 Scan enable timed in shift
+------------------------------------
+
+Release 1.0 held ``scan_en`` at 1 by case analysis in mode ``shift``, so its
+transitions were never timed and the shift models had no arc for it. Chip
+DFT integration times the scan enable as an ordinary input, since it
+changes between the last shift and the capture pulse while the clocks run.
+Timed with the mode's budget, one SE pin of 13_leakage, which hangs on the
+port net ahead of the enable's buffer tree, missed hold by 33.4 ps at SS and
+22.0 ps at FF. The shift constraints of release 1.1 (``shift_se.sdc``) time
+the enable, and stage ``15_scan_enable`` puts one delay cell between the
+port and the loads of its net. The ``ifec_scan_enable`` sign-off holds the
+shift slacks at both corners to zero or more.
+
+2.16 R3-2 SRAM clock offset
+---------------------------
+
+The clock skew check held the SRAM clock pins to 60 ps among themselves and
+the registers to 60 ps among themselves, but not the SRAMs to the registers.
+An SRAM clock moved one buffer up its tree passed it. Section 10 of the
+specification now gives each SRAM clock pin a window around the registers'
+mean arrival, derived from the SRAM read and write slacks, and the check
+fails a pin outside it. A planted fault that moves one SRAM's clock pin so
+must fail the check.
 
 3 Checked and sound
 ===================
