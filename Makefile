@@ -218,10 +218,14 @@ SIGNOFF_OUT ?= build/signoff/ifec
 REPORTS      = $(BUILD)/reports
 
 # Worst path of each timing group, from the run's own slacks, re-reported on
-# its database, parasitics and constraints for the largest stage delays
+# its database, parasitics and constraints for the largest stage delays.
+# SCAN_ENABLE_TIMED=1 adds the scan enable group, for a run whose shift
+# constraints time the scan enable.
+SCAN_ENABLE_TIMED ?=
 worst-paths:
 	@mkdir -p $(REPORTS)
 	SIGNOFF_OUT=$(SIGNOFF_OUT) ROOT=. THREADS=4 OUT=$(REPORTS)/worst_paths_$(notdir $(SIGNOFF_OUT)).rst \
+	  WORST_PATHS_SCAN_ENABLE=$(SCAN_ENABLE_TIMED) \
 	  openroad -no_init -exit scripts/worst_paths.tcl
 	@cat $(REPORTS)/worst_paths_$(notdir $(SIGNOFF_OUT)).rst
 

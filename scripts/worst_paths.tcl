@@ -16,6 +16,7 @@ namespace eval ::worst {}
 #   scan      flip-flop scan data input (SI)
 #   macro     pin of a fakeram7_64x256 (u_store.u_bank*.u_macro)
 #   gate      enable of a clock gate (ENA)
+#   enable    scan enable pin (SE) of a flip-flop or a clock gate
 # The word any stands for port, register, macro and gate, so the functional
 # groups leave out the scan chain, which is timed in func mode too.
 #
@@ -42,14 +43,32 @@ set ::worst::func_terms [string map [list STATE $::worst::state BANK $::worst::b
 }]
 
 set ::worst::shift_terms {
-    {all paths}            any              {}                      *     {port register macro gate scan} {}                                  *
+    {all paths}            any              {}                      *     {port register macro gate scan enable} {}                           *
 }
 
+# Where the shift constraints time the scan enable (WORST_PATHS_SCAN_ENABLE
+# set), its pins are a group of their own at both corners, setup and hold
+set ::worst::enable_terms {
+    {scan enable}          port             {^scan_en$}             *     enable                {}                                            *
+}
+set ::worst::shift_enable_terms [concat $::worst::shift_terms $::worst::enable_terms]
+
 # Mode, corner, side and terms of each session
-set ::worst::sessions {
-    {func  SS max func_terms}
-    {func  FF min func_terms}
-    {shift FF min shift_terms}
+if {[info exists ::env(WORST_PATHS_SCAN_ENABLE)] && $::env(WORST_PATHS_SCAN_ENABLE) ne ""} {
+    set ::worst::sessions {
+        {func  SS max func_terms}
+        {func  FF min func_terms}
+        {shift FF min shift_enable_terms}
+        {shift SS min enable_terms}
+        {shift SS max enable_terms}
+        {shift FF max enable_terms}
+    }
+} else {
+    set ::worst::sessions {
+        {func  SS max func_terms}
+        {func  FF min func_terms}
+        {shift FF min shift_terms}
+    }
 }
 
 # A re-reported slack may differ from the sign-off figure by this much
@@ -296,6 +315,8 @@ proc ::worst::describe {pin side} {
     set instance [owner $pin]
     if {[dict exists $facts macro $instance]} {
         set kind macro
+    } elseif {$side eq "end" && [string range $pin [string last / $pin]+1 end] eq "SE"} {
+        set kind enable
     } elseif {[dict exists $facts register $instance]} {
         set kind [expr {$side eq "end" && [string range $pin [string last / $pin]+1 end] eq "SI" ? "scan" : "register"}]
     } elseif {$side eq "end"} {
@@ -623,10 +644,10 @@ proc ::worst::report {} {
     variable running 0
     variable failed {}
     foreach session $sessions {
-        lassign $session mode corner
+        lassign $session mode corner side
         set ::env(WORST_PATHS_SESSION) $session
-        set ::env(WORST_PATHS_RESULT) $work/$mode-$corner.result
-        set log $work/$mode-$corner.log
+        set ::env(WORST_PATHS_RESULT) $work/$mode-$corner-$side.result
+        set log $work/$mode-$corner-$side.log
         set command [list timeout -k 30 $limit $openroad -no_init -exit -threads [expr {$share + $spare}] \
                          [file normalize [info script]] 2>@1]
         set channel [open |$command r]
@@ -645,8 +666,8 @@ proc ::worst::report {} {
 
     set rows {}
     foreach session $sessions {
-        lassign $session mode corner
-        foreach line [lines $work/$mode-$corner.result] { lappend rows $line }
+        lassign $session mode corner side
+        foreach line [lines $work/$mode-$corner-$side.result] { lappend rows $line }
     }
     write_table $out $signoff_given $rows
     file delete -force $work
