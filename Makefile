@@ -230,9 +230,10 @@ worst-paths:
 	@cat $(REPORTS)/worst_paths_$(notdir $(SIGNOFF_OUT)).rst
 
 # Leakage at TT 25 C of standard cells and SRAMs, before and after recovery
+# and after the scan enable repair
 leakage-split:
 	python3 scripts/leakage_split.py build/signoff/ifec/power/instances.tsv \
-	  build/signoff/ifec_leakage/power/instances.tsv
+	  build/signoff/ifec_leakage/power/instances.tsv build/signoff/ifec_scan_enable/power/instances.tsv
 
 # Clock offset of each SRAM and the slacks of its paths, from which the
 # specification derives the clock offset windows (by default from the
@@ -254,9 +255,10 @@ sram-paths:
 ci:
 	scripts/ci.sh
 
-# Rebuilds to GDS, the leakage recovery and the hand-off views, then signs off
-# both databases and runs the own checks on each
-signoff: gds leakage views
+# Rebuilds to GDS, the leakage recovery, the scan enable repair and the
+# hand-off views, then signs off the three databases and runs the own checks
+# on each
+signoff: gds leakage scan-enable views
 	scripts/signoff.sh
 
 .PHONY: floorplan scan gplace stitch place groute cts route eco final gds picture ci signoff \

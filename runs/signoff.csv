@@ -27,3 +27,17 @@ ifec_leakage,setup_slack_ns,0.015177
 ifec_leakage,synth_cells,41140
 ifec_leakage,timed_endpoints,28110
 ifec_leakage,wire_length_um,494198
+ifec_scan_enable,bench_codeword_cycles,62
+ifec_scan_enable,bench_latency_cycles,65
+ifec_scan_enable,cell_area_um2,6819.65
+ifec_scan_enable,core_area_um2,27329
+ifec_scan_enable,die_area_um2,28785.4
+ifec_scan_enable,excepted_endpoints,0
+ifec_scan_enable,exceptions,1
+ifec_scan_enable,hold_slack_ns,0.007581
+ifec_scan_enable,period_ns,1.2048
+ifec_scan_enable,power_mw,40.6824
+ifec_scan_enable,setup_slack_ns,0.015177
+ifec_scan_enable,synth_cells,41140
+ifec_scan_enable,timed_endpoints,34646
+ifec_scan_enable,wire_length_um,494206

@@ -32,6 +32,8 @@ check() {
 
 # Model and function
 check "model tests" python3 model/test_ifec_model.py
+check "sign-off configurations" \
+    bash -c 'for file in signoff/*.toml; do signoff validate "$file" || exit 1; done'
 check "lock design bench coverage mutants" \
     signoff run signoff/ifec.toml --only lock,design,bench,coverage,mutants -j "$THREADS" \
     --out build/signoff/ci_function
