@@ -125,14 +125,13 @@ South  ``scan_*``                          both      4 ns input and output delay
 ``clk`` with the south budget: the chip must make it change no earlier than
 the mean ``clk`` arrival at the block's registers and no later than 4.0 ns
 after it, for each edge at which it changes, at SS and at FF. The mean
-arrival is the clock latency of section 10 after the ``clk`` pin edge, and
-the ``shift`` timing models give the same requirement as setup and hold arcs
-of ``scan_en`` against ``clk``. The chip's ``scan_en`` must therefore hold
-its old value for at least that latency after the edge at the ``clk`` pin. A
-scan enable launched by a register whose clock arrives no earlier than the
-``clk`` pin edge plus that latency meets it by itself. The clocks need not be
-stopped while it changes. In mode ``func``
-``scan_en`` is held at 0.
+arrival lies 242.9 ps (SS) and 150.7 ps (FF) after the ``clk`` pin edge
+(section 10), and the ``shift`` timing models give the same requirement as
+setup and hold arcs of ``scan_en`` against ``clk``. The chip's ``scan_en``
+must therefore hold its old value for at least that time after the edge at
+the ``clk`` pin. A scan enable launched by a register whose clock arrives no
+earlier than that meets it by itself. The clocks need not be stopped while
+it changes. In mode ``func`` ``scan_en`` is held at 0.
 
 Every input is assumed to be driven by ``BUFx2_ASAP7_75t_R``, and every output
 to drive 5 fF. A weaker driver or a heavier load is not covered by the
@@ -171,7 +170,7 @@ Static IR drops of the chip grid and of the block add, so the total budget
 must be shared between the levels. The specification limits the block's own
 share to 3% of the supply on each net, from its M9 pins to its cells, at the
 power of the sustained workload with 3 mW counted for each SRAM. The block
-takes 1.91% (13.4 mV at 0.7 V, run R08) of that 3%. The chip must allot the
+takes 1.91% (13.4 mV at 0.7 V, run R09) of that 3%. The chip must allot the
 rest of the supply tolerance to its own grid, up to those pins.
 
 8 Hand-off views
@@ -232,8 +231,8 @@ and LVS treat it as a black box.
 10 Measured figures
 ===================
 
-The figures of the handed-off block, from the release sign-off run R08 of
-commit 53dec5c, are given in the following table. They rest on the
+The figures of the handed-off block, from the release sign-off run R09 of
+commit 2d3640f, are given in the following table. They rest on the
 typical-only SRAM view where a path passes through a macro.
 
 =========================================  ==================================
@@ -241,9 +240,12 @@ Figure                                     Value
 =========================================  ==================================
 Die                                        189.702 x 151.740 um
 Clock latency, SS (sign-off figure)        252 ps
-Port skew at the port registers            21.3 ps
+Mean clk arrival at registers, SS / FF     242.9 / 150.7 ps
+Port skew at the port registers            22.2 ps
 Setup slack, func, SS                      +15.2 ps
 Hold slack, func, FF                       +7.9 ps
+Scan enable setup, shift, SS               +3.99 ns
+Scan enable hold, shift, SS / FF           +35.3 / +7.6 ps
 Power of the sustained workload, TT        40.7 mW, SRAMs 21.6 mW of it
 Leakage at TT 25 C                         0.528 mW, SRAMs 0.516 mW of it
 Static IR drop of the block                1.91% (13.4 mV) on VSS

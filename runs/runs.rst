@@ -21,5 +21,6 @@ R04  sign-off                   8b2280b  +69.0  0    +10.5  12        1,173  6,8
 R05  sign-off PASS              707060d  +35.7  0    +7.9   0         0      6,820 um2
 R06  leakage ECO sign-off PASS  dabfb11  +15.2  0    +7.9   0         0      6,820 um2
 R07  clean make signoff, PASS   c7342f2  +15.2  0    +7.9   0         0      6,820 um2
-R08  release 1.0, PASS         53dec5c  +15.2  0    +7.9   0         0      6,820 um2
+R08  release 1.0, PASS          53dec5c  +15.2  0    +7.9   0         0      6,820 um2
+R09  release 1.1, PASS          2d3640f  +15.2  0    +7.6   0         0      6,820 um2
 ===  =========================  =======  =====  ===  =====  ========  =====  =========
