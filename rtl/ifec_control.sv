@@ -197,6 +197,43 @@ module ifec_control #(
   a_bank_kept: assert property (@(posedge clk) disable iff (!(reset_seen & reset_copy))
     !(write_request & (write_bank == running_slot)
       & (pop | (backward_busy & (running_section <= 5'd29)))));
+
+  // Words written by the codeword that owns each bank. A write in the cycle
+  // of a start or the one after still belongs to the codeword that the start
+  // drops, so it marks nothing.
+  logic [1:0][31:0] word_written;
+  logic             init_last;
+
+  always_ff @(posedge clk) begin
+    init_last <= forward_init;
+    for (int bank = 0; bank < 2; bank++) begin
+      if (!reset_copy || (forward_init && slot == 1'(bank))) begin
+        word_written[bank] <= '0;
+      end else if (write_request && !init_last && write_bank == 1'(bank)) begin
+        word_written[bank][write_word] <= 1'b1;
+      end
+    end
+  end
+
+  a_read_after_write: assert property (@(posedge clk) disable iff (!(reset_seen & reset_copy))
+    (read_low | read_high) |-> word_written[read_bank][read_word]);
+
+  // Boundary 30 in the forward array, and one edge later in the write
+  // register, until the next start or update replaces it
+  logic forward_end;
+  logic write_end;
+
+  always_ff @(posedge clk) begin
+    if (!reset_copy) begin
+      forward_end <= 1'b0;
+    end else if (forward_init | forward_update) begin
+      forward_end <= forward_update & ~forward_init & (loaded_section == 5'd29);
+    end
+    write_end <= forward_end;
+  end
+
+  a_end_bypassed: assert property (@(posedge clk) disable iff (!(reset_seen & reset_copy))
+    section_valid & section_first |=> write_end);
 `endif
 
 endmodule

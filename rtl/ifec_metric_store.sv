@@ -147,17 +147,19 @@ module ifec_metric_store #(
   end else begin : g_full_read
 
     logic [63:0][6:0] source;
+    logic [63:1][6:0] rebased;
 
     assign source = load_bypass ? write_metric
                                 : {read_data[load_bank][1][223:0], read_data[load_bank][0][223:0]};
 
     always_ff @(posedge clk) begin
       for (int state = 1; state < 64; state++) begin
-        read_metric[state] <= source[state] - source[0];
+        rebased[state] <= source[state] - source[0];
       end
     end
 
-    assign read_metric[0] = 7'd0;
+    // State 0 rebases to zero, so it needs no register.
+    assign read_metric = {rebased, 7'd0};
 
   end
 
