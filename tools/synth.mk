@@ -1,11 +1,12 @@
 # =============================================================================
-# synth.mk: gatesyn rule for build/ifec/1_synth.v
+# synth.mk: gatesyn rule for the level's 1_synth.v
 # =============================================================================
 
 # Leave the default goal to the including Makefile
 synth_goal := $(.DEFAULT_GOAL)
 
-BUILD        ?= build/ifec
+DESIGN       ?= ifec
+BUILD        ?= build/$(DESIGN)
 THREADS      ?= 8
 FLOW_HOME    ?= /opt/orfs/flow
 SYNTH_EFFORT ?= high
@@ -29,7 +30,7 @@ LIB_FILES = $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ, \
 # The stamp is rewritten only when the sources, libraries or options change,
 # so a fresh checkout or a touched file does not start a new synthesis.
 SYNTH_INPUTS  = $(RTL_LIST) $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl $(LIB_FILES)
-SYNTH_OPTIONS = effort=$(SYNTH_EFFORT) $(shell gatesyn --version)
+SYNTH_OPTIONS = top=$(DESIGN) effort=$(SYNTH_EFFORT) $(shell gatesyn --version)
 
 $(BUILD)/1_synth.hash: FORCE
 	@mkdir -p $(@D)
@@ -43,7 +44,7 @@ $(BUILD)/1_synth.hash: FORCE
 $(BUILD)/1_synth.v $(BUILD)/1_synth.sdc &: $(BUILD)/1_synth.hash
 	@mkdir -p $(BUILD)/synth
 	@echo "gatesyn tools/synth.tcl > $(BUILD)/synth/synth.log"
-	@BUILD=$(BUILD) THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) RTL_LIST=$(RTL_LIST) \
+	@BUILD=$(BUILD) THREADS=$(THREADS) SYNTH_TOP=$(DESIGN) SYNTH_EFFORT=$(SYNTH_EFFORT) RTL_LIST=$(RTL_LIST) \
 	  SDC_FILE=$(SYNTH_SDC) LIB_FILES="$(LIB_FILES)" \
 	  gatesyn tools/synth.tcl > $(BUILD)/synth/synth.log 2>&1 \
 	  || { rm -f $(BUILD)/1_synth.v; tail -40 $(BUILD)/synth/synth.log; exit 1; }

@@ -1,8 +1,9 @@
 # =============================================================================
-# synth.tcl: gatesyn synthesis of ifec at the SS corner
+# synth.tcl: gatesyn synthesis of a level at the SS corner
 # =============================================================================
 
 set build $::env(BUILD)
+set top   $::env(SYNTH_TOP)
 
 set_thread_count $::env(THREADS)
 
@@ -41,8 +42,8 @@ foreach line [split [read $list] \n] {
 }
 close $list
 
-read_rtl -top ifec {*}$sources
-link_design ifec
+read_rtl -top $top {*}$sources
+link_design $top
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
