@@ -2,8 +2,25 @@
 # Makefile: IFEC decoder slice build
 # =============================================================================
 
-BUILD   ?= build/ifec
+DESIGN  ?= ifec
+BUILD   ?= build/$(DESIGN)
 THREADS ?= 8
+
+# -----------------------------------------------------------------------------
+# Level
+# -----------------------------------------------------------------------------
+
+# A derivative level has its own source list and layout settings, which every
+# layout stage and check reads through FLOW_CONFIG
+ifeq ($(DESIGN),ifec)
+RTL_LIST    ?= rtl/files.f
+FLOW_CONFIG ?= flow/config.tcl
+else
+RTL_LIST    ?= rtl/$(DESIGN).f
+FLOW_CONFIG ?= flow/$(DESIGN)/config.tcl
+endif
+
+export FLOW_CONFIG
 
 .DEFAULT_GOAL := groute
 
@@ -29,7 +46,8 @@ $(BUILD)/%.hash: FORCE
 # Layout stages
 # -----------------------------------------------------------------------------
 
-LAYOUT_COMMON = flow/config.tcl flow/common.tcl $(sdc_file) $(LAYOUT_TOOL_FILES)
+LAYOUT_COMMON = flow/config.tcl $(filter-out flow/config.tcl,$(FLOW_CONFIG)) flow/common.tcl \
+                $(sdc_file) $(LAYOUT_TOOL_FILES)
 sdc_file      = constraints/func.sdc
 
 STAGE_INPUTS_2_floorplan = $(LAYOUT_COMMON) flow/2_floorplan.tcl flow/pdn.tcl $(BUILD)/1_synth.v
@@ -157,11 +175,12 @@ views handoff: scan-enable $(VIEWS)/MANIFEST.txt
 
 # Cells coloured by region, on the final placement
 PICTURE_DEF ?= $(BUILD)/11_final.def
+PICTURE     ?= doc/layout.png
 
-doc/layout.png: $(PICTURE_DEF) scripts/layout_picture.py
+$(PICTURE): $(PICTURE_DEF) scripts/layout_picture.py
 	python3 scripts/layout_picture.py $< $@ $(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(KIT_LEFS)))
 
-picture: doc/layout.png
+picture: $(PICTURE)
 
 # -----------------------------------------------------------------------------
 # Own checks
@@ -196,6 +215,13 @@ check-vt-mix:
 # Outline, regions, macros, pins and utilization of a placed or routed DEF
 check-floorplan:
 	BUILD=$(BUILD) DEF=$(FLOORPLAN_DEF) openroad -no_init -exit scripts/check_floorplan.tcl
+
+# Global route overflow by region, none allowed in the ACS arrays
+OVERFLOW_DEF    ?= $(BUILD)/7_groute.def
+OVERFLOW_REPORT ?= $(BUILD)/reports/7_groute.congestion.rpt
+
+check-overflow:
+	tclsh flow/check_overflow.tcl $(OVERFLOW_DEF) $(OVERFLOW_REPORT)
 
 # Skew and insertion delay of the final trees, on the routed parasitics
 check-clock-skew:
@@ -263,4 +289,4 @@ signoff: gds leakage scan-enable views
 
 .PHONY: floorplan scan gplace stitch place groute cts route eco final gds picture ci signoff \
         leakage scan-enable views handoff check-scan-shift check-reset-rtl check-reset-netlist check-vt-mix \
-        check-floorplan check-clock-skew check-lef worst-paths leakage-split sram-paths
+        check-floorplan check-overflow check-clock-skew check-lef worst-paths leakage-split sram-paths

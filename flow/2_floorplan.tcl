@@ -16,23 +16,72 @@ set dbu   [$block getDbUnitsPerMicron]
 # Outline
 # -----------------------------------------------------------------------------
 
-# The outline is frozen; the netlist's own fill is printed for the record
+# The scan-inserted area takes each flop at the area of the scan twin that
+# 3_scan swaps in
 set cell_area  0.0
+set scan_area  0.0
 set sram_area  0.0
+set cell_count 0
+set flop_count 0
+set db [ord::get_db]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
         set sram_area [expr {$sram_area + $area}]
-    } else {
-        set cell_area [expr {$cell_area + $area}]
+        continue
     }
+    set cell_area [expr {$cell_area + $area}]
+    incr cell_count
+    set twin NULL
+    if {[regexp {^DFFHQNx([0-9]+)_(ASAP7_75t_[A-Z]+)$} [$master getName] -> drive suffix]} {
+        set twin [$db findMaster "SDFHx${drive}_${suffix}"]
+    }
+    if {$twin ne "NULL"} {
+        set area [expr {double([$twin getWidth]) * [$twin getHeight] / $dbu / $dbu}]
+        incr flop_count
+    }
+    set scan_area [expr {$scan_area + $area}]
 }
-set core_width  [expr {$die_width - 2 * $core_margin}]
-set core_height [expr {$die_height - 2 * $core_margin}]
-puts [format "outline: cells %.0f um2, SRAMs %.0f um2, core %.3f x %.3f um, %.1f%% full" \
-    $cell_area $sram_area $core_width $core_height \
-    [expr {100 * ($cell_area + $sram_area) / ($core_width * $core_height)}]]
+
+if {[info exists die_width]} {
+    # The outline is frozen; the netlist's own fill is printed for the record
+    set core_width  [expr {$die_width - 2 * $core_margin}]
+    set core_height [expr {$die_height - 2 * $core_margin}]
+    puts [format "outline: cells %.0f um2, SRAMs %.0f um2, core %.3f x %.3f um, %.1f%% full" \
+        $cell_area $sram_area $core_width $core_height \
+        [expr {100 * ($cell_area + $sram_area) / ($core_width * $core_height)}]]
+} else {
+    # Trial outline: the core height solves (aspect H - 2 m)(H - 2 m) = A for
+    # a die height H and core margin m, and is then rounded to whole rows.
+    # The die width follows from the aspect ratio, rounded to whole sites.
+    foreach lib [$db getLibs] {
+        set found [$lib findSite $site]
+        if {$found ne "NULL"} {
+            set site_width [$found getWidth]
+            set row_height [$found getHeight]
+        }
+    }
+    set margins     [expr {2 * $core_margin}]
+    set core_target [expr {($scan_area + $sram_area) / $utilization}]
+    set linear      [expr {$margins * ($aspect - 1)}]
+    set height      [expr {(sqrt($linear ** 2 + 4 * $aspect * $core_target) - $linear) / (2 * $aspect)}]
+    set rows        [expr {round($height * $dbu / $row_height)}]
+    set core_height [expr {double($rows * $row_height) / $dbu}]
+    set sites       [expr {round(($aspect * ($core_height + $margins) - $margins) * $dbu / $site_width)}]
+    set core_width  [expr {double($sites * $site_width) / $dbu}]
+    set die_ratio   [expr {($core_width + $margins) / ($core_height + $margins)}]
+
+    puts [format "outline: trial, %d cells of %.1f um2, %.1f um2 with %d flops at their scan twin's area" \
+        $cell_count $cell_area $scan_area $flop_count]
+    puts [format "outline: SRAMs %.1f um2, core at %.0f%% %.0f um2, die height %.2f um from (%.2f H - %.2f)(H - %.2f)" \
+        $sram_area [expr {100 * $utilization}] $core_target [expr {$height + $margins}] \
+        $aspect $margins $margins]
+    puts [format "outline: core %d rows by %d sites, %.3f x %.3f um, die %.3f x %.3f um, aspect %.4f, %.2f%% full" \
+        $rows $sites $core_width $core_height [expr {$core_width + $margins}] \
+        [expr {$core_height + $margins}] $die_ratio \
+        [expr {100 * ($scan_area + $sram_area) / ($core_width * $core_height)}]]
+}
 
 set core_x0 $core_margin
 set core_y0 $core_margin
@@ -215,7 +264,11 @@ set output_insts   [take_cone output   $region_output]
 set regs_insts     [take_cone regs     $region_regs]
 set input_insts    [take_cone input    $region_input]
 
-set gap        2.16
+# A level may close the gaps between regions to widen its arrays
+set gap 2.16
+if {[info exists region_gap]} {
+    set gap $region_gap
+}
 set core_mid_y [expr {($core_y0 + $core_y1) / 2}]
 
 # Input strip on the west edge, full height
@@ -244,6 +297,10 @@ proc array_box {insts x0 x1 y_mid y_min y_max} {
     set y0     [expr {max($y_min, min($y_max - $height, $y_mid - $height / 2))}]
     if {$width < $array_side_min} {
         puts [format "warning: ACS region only %.1f um wide" $width]
+    }
+    if {$area / $width > $y_max - $y_min} {
+        puts [format "warning: ACS region needs %.1f um of height, the core has %.1f um" \
+            [expr {$area / $width}] [expr {$y_max - $y_min}]]
     }
     return [list $x0 $y0 [expr {$x0 + $width}] [expr {$y0 + $height}]]
 }

@@ -2,7 +2,11 @@
 # check_constraints.tcl: constraint, macro and supply checks after placement
 # =============================================================================
 
-source flow/config.tcl
+set flow_config flow/config.tcl
+if {[info exists ::env(FLOW_CONFIG)]} {
+    set flow_config $::env(FLOW_CONFIG)
+}
+source $flow_config
 
 if {[info exists ::env(SDC)]} {
     set sdc_file $::env(SDC)

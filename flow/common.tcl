@@ -2,7 +2,12 @@
 # common.tcl: shared steps of the layout stages
 # =============================================================================
 
-source flow/config.tcl
+# A derivative level names its own settings file, which sources this one's
+set flow_config flow/config.tcl
+if {[info exists ::env(FLOW_CONFIG)]} {
+    set flow_config $::env(FLOW_CONFIG)
+}
+source $flow_config
 
 proc read_views {} {
     global tech_lef cell_lefs slow_libs
@@ -80,23 +85,27 @@ proc find_insts {patterns} {
     return $found
 }
 
-# Registers whose flat names match the pattern, as timing objects
-proc find_registers {pattern} {
+# Registers whose flat names match any of the patterns, as timing objects
+proc find_registers {patterns} {
     set found {}
     foreach cell [all_registers -cells] {
-        if {[string match $pattern [get_full_name $cell]]} {
-            lappend found $cell
+        set name [get_full_name $cell]
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                lappend found $cell
+                break
+            }
         }
     }
     return $found
 }
 
 proc report_stage_timing {name} {
-    global build
+    global build region_forward region_backward
     set report $build/reports/$name.timing.rpt
     file mkdir $build/reports
-    set forward  [find_registers {u_forward.*}]
-    set backward [find_registers {u_backward.*}]
+    set forward  [find_registers $region_forward]
+    set backward [find_registers $region_backward]
 
     report_worst_slack -max > $report
     report_worst_slack -min >> $report

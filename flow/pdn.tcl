@@ -24,6 +24,24 @@ add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -offset 0.
 set m7_centre [expr {($m7_x + $m7_pitch) / double($dbu)}]
 set m7_offset [expr {fmod($m7_centre - $core_x0, $period) + 2 * $period}]
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -pitch $m5_pitch -offset $m7_offset
+
+# A level with a power estimate scales the reference mesh pitch by the inverse
+# square root of the power density ratio, which keeps the mesh drop near the
+# reference's. The pitch is rounded down to whole M9 tracks, with a small term
+# that keeps an exact multiple from losing a track to rounding.
+if {[info exists power_estimate_mw]} {
+    set density_ratio [expr {$power_estimate_mw / ($core_width * $core_height) /
+                             ($reference_power_mw / $reference_core_area)}]
+    set m9_grid    [$block findTrackGrid [[$block getTech] findLayer M9]]
+    set m9_pitch   [expr {[lindex [$m9_grid getGridX] 1] - [lindex [$m9_grid getGridX] 0]}]
+    set mesh_exact [expr {$reference_mesh_pitch / sqrt($density_ratio)}]
+    set mesh_pitch [expr {floor($mesh_exact * $dbu / $m9_pitch + 1e-9) * $m9_pitch / double($dbu)}]
+    puts [format "grid: %.1f mW on %.0f um2 against %.1f mW on %.0f um2, %.3f times the power density" \
+        $power_estimate_mw [expr {$core_width * $core_height}] $reference_power_mw \
+        $reference_core_area $density_ratio]
+    puts [format "grid: M8 and M9 pitch %.1f / sqrt(%.3f) = %.3f um, %.2f um on the %.3f um M9 tracks" \
+        $reference_mesh_pitch $density_ratio $mesh_exact $mesh_pitch [expr {double($m9_pitch) / $dbu}]]
+}
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}

@@ -302,7 +302,7 @@ proc scan_stitch {} {
     }
 
     # Report
-    set report_file build/ifec/scan_chains.txt
+    set report_file $::build/scan_chains.txt
     if {[info exists ::env(SCAN_CHAIN_REPORT)]} {
         set report_file $::env(SCAN_CHAIN_REPORT)
     }

@@ -2,7 +2,11 @@
 # check_floorplan.tcl: placed design against the floorplan rules
 # =============================================================================
 
-source flow/config.tcl
+set flow_config flow/config.tcl
+if {[info exists ::env(FLOW_CONFIG)]} {
+    set flow_config $::env(FLOW_CONFIG)
+}
+source $flow_config
 
 read_lef $tech_lef
 foreach lef $cell_lefs {
@@ -36,8 +40,77 @@ proc um {value} {
 
 set die_w [um [$die dx]]
 set die_h [um [$die dy]]
-verdict [expr {abs($die_w - $die_width) < 0.001 && abs($die_h - $die_height) < 0.001}] outline \
-    [format "die %.3f x %.3f um, frozen at %.3f x %.3f um" $die_w $die_h $die_width $die_height]
+if {[info exists die_width]} {
+    verdict [expr {abs($die_w - $die_width) < 0.001 && abs($die_h - $die_height) < 0.001}] outline \
+        [format "die %.3f x %.3f um, frozen at %.3f x %.3f um" $die_w $die_h $die_width $die_height]
+} else {
+    # A trial outline is checked against the rule that sets it. The netlist
+    # of the floorplan, with each flop at the area of its scan twin, and the
+    # SRAMs fill the core to the utilization, rounded to whole rows and sites.
+    # The placed DEF cannot serve, because placement adds buffers.
+    set netlist_def $build/2_floorplan.def
+    if {[info exists ::env(NETLIST_DEF)]} {
+        set netlist_def $::env(NETLIST_DEF)
+    }
+    set rows [$block getRows]
+    if {[llength $rows] == 0 || [catch {open $netlist_def} stream]} {
+        verdict 0 outline "no rows in the DEF, or no floorplan netlist $netlist_def"
+    } else {
+        set site_w [um [[[lindex $rows 0] getSite] getWidth]]
+        set row_h  [um [[[lindex $rows 0] getSite] getHeight]]
+        set fill_area 0.0
+        set scan_cells 0
+        set scan_flops 0
+        set unknown {}
+        set body 0
+        while {[gets $stream line] >= 0} {
+            if {[regexp {^COMPONENTS } $line]} {
+                set body 1
+            } elseif {[regexp {^END COMPONENTS} $line]} {
+                break
+            } elseif {$body && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> name]} {
+                set master [[ord::get_db] findMaster $name]
+                if {$master eq "NULL"} {
+                    lappend unknown $name
+                    continue
+                }
+                if {[$master isFiller] || [$master getType] eq "CORE_WELLTAP" || [$master isEndCap]} {
+                    continue
+                }
+                if {[regexp {^DFFHQNx([0-9]+)_(ASAP7_75t_[A-Z]+)$} $name -> drive suffix]} {
+                    set master [[ord::get_db] findMaster "SDFHx${drive}_${suffix}"]
+                    if {$master eq "NULL"} {
+                        lappend unknown "SDFHx${drive}_${suffix}"
+                        continue
+                    }
+                    incr scan_flops
+                }
+                if {![$master isBlock]} {
+                    incr scan_cells
+                }
+                set fill_area [expr {$fill_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+            }
+        }
+        close $stream
+
+        set margins [expr {$die_h - [um [$core dy]]}]
+        set target  [expr {$fill_area / $utilization}]
+        set linear  [expr {$margins * ($aspect - 1)}]
+        set height  [expr {(sqrt($linear ** 2 + 4 * $aspect * $target) - $linear) / (2 * $aspect)}]
+        set width   [expr {$aspect * $die_h - $margins}]
+        set ok [expr {$scan_cells > 0 && [llength $unknown] == 0 &&
+                      abs([um [$core dy]] - $height) <= $row_h / 2 + 0.01 &&
+                      abs([um [$core dx]] - $width) <= $site_w / 2 + 0.001}]
+        verdict $ok outline [format "trial core %.1f x %.1f rows and sites, the rule gives %.1f x %.1f" \
+            [expr {[um [$core dy]] / $row_h}] [expr {[um [$core dx]] / $site_w}] \
+            [expr {$height / $row_h}] [expr {$width / $site_w}]]
+        puts [format "      %-12s %d cells, %d of them flops at their scan twin's area, and SRAMs, %.1f um2, %.2f%% of the core" \
+            fill $scan_cells $scan_flops $fill_area [expr {100 * $fill_area / ([um [$core dx]] * [um [$core dy]])}]]
+        if {[llength $unknown] > 0} {
+            puts "      masters not in the LEFs: [lrange $unknown 0 7]"
+        }
+    }
+}
 verdict [expr {abs($die_w / $die_h - $aspect) < 0.005}] aspect \
     [format "%.4f wide to tall, %.2f specified" [expr {$die_w / $die_h}] $aspect]
 

@@ -1,0 +1,94 @@
+{
+  "top": "ifec64",
+  "files": [
+    "rtl/ifec_clock_gate.sv",
+    "rtl/ifec_reset_seen.sv",
+    "rtl/ifec_sram_64x256.sv",
+    "rtl/ifec_permutation.sv",
+    "rtl/ifec_acs_unit.sv",
+    "rtl/ifec_acs_array.sv",
+    "rtl/ifec_branch_metric.sv",
+    "rtl/ifec_input_buffer.sv",
+    "rtl/ifec_metric_store.sv",
+    "rtl/ifec_combine.sv",
+    "rtl/ifec_output_buffer.sv",
+    "rtl/ifec_regs.sv",
+    "rtl/ifec_control.sv",
+    "rtl/ifec.sv",
+    "rtl/ifec64.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.2048,
+      "target_ns": 1.2048
+    },
+    {
+      "port": "aclk",
+      "period_ns": 2.4096,
+      "target_ns": 2.4096
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "aresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "ifec_tb",
+    "files": [
+      "tb/ifec_ref_model.sv",
+      "tb/ifec_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/decode_vectors.hex"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=noise +seed=2",
+      "+test=noise +seed=3",
+      "+test=directed +seed=4",
+      "+test=contract +seed=5",
+      "+test=control +seed=6",
+      "+test=core_reset +seed=7",
+      "+test=register_reset +seed=8",
+      "+test=axi +seed=9",
+      "+test=stress +seed=10",
+      "+test=stress +seed=11",
+      "+test=contract +seed=12"
+    ],
+    "defines": {
+      "IFEC_ACS_UNITS": "64"
+    }
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/ifec_model.py",
+  "macros": [
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/ifec64/config.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "period_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
