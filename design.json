@@ -65,7 +65,10 @@
       "+test=stress +seed=10",
       "+test=stress +seed=11",
       "+test=contract +seed=12"
-    ]
+    ],
+    "defines": {
+      "IFEC_ACS_UNITS": "32"
+    }
   },
   "spec": "doc/specification.rst",
   "model": "model/ifec_model.py",

@@ -14,9 +14,6 @@ module ifec_tb;
 
   localparam int PAIRS         = 31;
   localparam int OUTPUT_PAIRS  = 28;
-  localparam int PAIR_SPACING  = 2;
-  localparam int WORD_CYCLES   = 62;
-  localparam int LAUNCH_DELAY  = 64;
   localparam int LATENCY_LIMIT = 71;
   localparam int CLIP_RESET    = 31;
   localparam int RING_SIZE     = 4;
@@ -34,6 +31,29 @@ module ifec_tb;
 
   localparam logic [1:0] RESP_OKAY   = 2'd0;
   localparam logic [1:0] RESP_SLVERR = 2'd2;
+
+  // ---------------------------------------------------------------------------
+  // Array size
+  // ---------------------------------------------------------------------------
+
+  // Each level's design JSON sets IFEC_ACS_UNITS for the bench. Without it, or
+  // with a size other than 32 or 64, the DUT's module name below is an
+  // undefined macro and the build stops.
+  localparam int ACS_UNITS = `IFEC_ACS_UNITS;
+
+  // One pair a section at the closest spacing
+  localparam int SECTION_CYCLES  = 64 / ACS_UNITS;
+  localparam int PAIR_SPACING    = SECTION_CYCLES;
+  localparam int WORD_CYCLES     = PAIRS * PAIR_SPACING;
+
+  // Backward sections 30 down to 3, then idle until the next pair 30
+  localparam int BACKWARD_CYCLES = 28 * SECTION_CYCLES;
+  localparam int IDLE_CYCLES     = WORD_CYCLES - BACKWARD_CYCLES;
+
+  // Pair 30's branch metrics, the backward pass, the five combine stages, the
+  // output buffer and the output register
+  localparam int LAUNCH_DELAY    = 1 + BACKWARD_CYCLES + 5 + 2;
+  localparam int LATENCY         = LAUNCH_DELAY + 1;
 
   // ---------------------------------------------------------------------------
   // Design
@@ -72,7 +92,11 @@ module ifec_tb;
   logic [15:0] scan_in     = '0;
   logic [15:0] scan_out;
 
-  ifec dut (
+  `define IFEC_TOP_32 ifec
+  `define IFEC_TOP_64 ifec64
+  `define IFEC_TOP(units) `IFEC_TOP_``units
+
+  `IFEC_TOP(`IFEC_ACS_UNITS) dut (
     .clk         (clk),
     .rst_n       (rst_n),
     .in_valid    (in_valid),
@@ -278,7 +302,8 @@ module ifec_tb;
       return;
     end
 
-    taken = in_valid && !model_took_last;
+    // At 32 units a pair right after a taken one is not taken
+    taken = in_valid && !(model_took_last && ACS_UNITS == 32);
     model_took_last = taken;
     if (!taken) return;
     pairs_taken++;
@@ -688,7 +713,8 @@ module ifec_tb;
   task automatic send_word_loose(input codeword_t channel);
     for (int k = 0; k < PAIRS; k++) begin
       stream_pair(k == 0, channel[2*k], channel[2*k+1]);
-      stream_idle(($urandom_range(0, 3) == 0) ? $urandom_range(2, 4) : 1);
+      stream_idle(($urandom_range(0, 3) == 0) ? $urandom_range(PAIR_SPACING, PAIR_SPACING + 2)
+                                              : PAIR_SPACING - 1);
     end
   endtask
 
@@ -1006,7 +1032,7 @@ module ifec_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Input contract violations
+  // Input contract
   // ---------------------------------------------------------------------------
 
   // Starts a word and cuts it after the given number of pairs
@@ -1015,7 +1041,7 @@ module ifec_tb;
     noisy_word(channel, 3.0, 1.0);
     for (int k = 0; k < pairs; k++) begin
       stream_pair(k == 0, channel[2*k], channel[2*k+1]);
-      stream_idle(1);
+      stream_idle(PAIR_SPACING - 1);
     end
   endtask
 
@@ -1029,6 +1055,8 @@ module ifec_tb;
     for (int i = 0; i < 4; i++) begin
       noisy_word(channel, 3.0, 1.2);
       send_word(channel, PAIR_SPACING);
+      if (edge_count + 1 - last_offer_edge > BACKWARD_CYCLES)
+        fail("early start falls after the backward pass");
       send_partial(cut[i]);
       noisy_word(channel, 3.0, 1.2);
       send_word(channel, PAIR_SPACING);
@@ -1040,18 +1068,19 @@ module ifec_tb;
     send_word(channel, PAIR_SPACING);
     for (int i = 0; i < 3; i++) begin
       stream_pair(1'b0, int'($urandom_range(0, 15)) - 8, int'($urandom_range(0, 15)) - 8);
-      stream_idle(1);
+      stream_idle(PAIR_SPACING - 1);
     end
     noisy_word(channel, 3.0, 1.2);
     send_word(channel, PAIR_SPACING);
 
-    // Second pair in consecutive cycles, start flags included
+    // Pairs in consecutive cycles, start flags included. At 32 units the
+    // second is not taken, at 64 it is.
     noisy_word(channel, 3.0, 1.2);
     for (int k = 0; k < PAIRS; k++) begin
       stream_pair(k == 0, channel[2*k], channel[2*k+1]);
       if (k % 5 == 2) stream_pair(1'($urandom), int'($urandom_range(0, 15)) - 8, 7);
       if (k % 7 == 3) stream_pair(1'b1, -8, -8);
-      stream_idle(1);
+      stream_idle(PAIR_SPACING - 1);
     end
     noisy_word(channel, 3.0, 1.2);
     for (int k = 0; k < PAIRS; k++) begin
@@ -1059,10 +1088,10 @@ module ifec_tb;
       if (k % 4 == 1) begin
         stream_pair(1'b0, 0, 0);
         stream_pair(1'b0, channel[2*k+2], channel[2*k+3]);
-        stream_idle(1);
+        stream_idle(PAIR_SPACING - 1);
         k++;
       end
-      stream_idle(1);
+      stream_idle(PAIR_SPACING - 1);
     end
     drain();
 
@@ -1073,7 +1102,7 @@ module ifec_tb;
     write_reg(ADDR_CTRL, 32'h1);
     for (int k = 0; k < 8; k++) begin
       stream_pair(1'b0, channel[2*k], channel[2*k+1]);
-      stream_idle(1);
+      stream_idle(PAIR_SPACING - 1);
     end
     noisy_word(channel, 3.0, 1.2);
     send_word(channel, PAIR_SPACING);
@@ -1085,7 +1114,7 @@ module ifec_tb;
     write_reg(ADDR_CTRL, 32'h1);
     for (int k = 0; k < 31; k++) begin
       stream_pair(1'b0, 1, 1);
-      stream_idle(1);
+      stream_idle(PAIR_SPACING - 1);
     end
     noisy_word(channel, 3.0, 1.2);
     send_word(channel, PAIR_SPACING);
@@ -1157,7 +1186,7 @@ module ifec_tb;
     fork
       send_word(channel, PAIR_SPACING);
       begin
-        wait_cycles(20);
+        wait_cycles(10 * PAIR_SPACING);
         write_reg(ADDR_CLIP, 20);
       end
     join
@@ -1165,7 +1194,7 @@ module ifec_tb;
     fork
       send_word(channel, PAIR_SPACING);
       begin
-        wait_cycles(30);
+        wait_cycles(15 * PAIR_SPACING);
         write_reg(ADDR_CTRL, 32'h0);
       end
     join
@@ -1173,9 +1202,9 @@ module ifec_tb;
     fork
       send_word(channel, PAIR_SPACING);
       begin
-        wait_cycles(20);
+        wait_cycles(10 * PAIR_SPACING);
         write_reg(ADDR_CTRL, 32'h1);
-        wait_cycles(50);
+        wait_cycles(25 * PAIR_SPACING);
         write_reg(ADDR_CLIP, 3);
       end
     join
@@ -1244,9 +1273,9 @@ module ifec_tb;
       noisy_word(channel, 3.0, 1.6);
       send_word(channel, PAIR_SPACING);
       case (trial % 3)
-        0: reset_edge = last_offer_edge + 20 + trial;
+        0: reset_edge = last_offer_edge + 10 * SECTION_CYCLES + trial;
         1: reset_edge = last_offer_edge + LAUNCH_DELAY + 2 + trial;
-        default: reset_edge = last_offer_edge + 40 + trial;
+        default: reset_edge = last_offer_edge + 20 * SECTION_CYCLES + trial;
       endcase
       core_reset_begin = reset_edge;
       core_reset_end   = reset_edge + length;
@@ -1257,7 +1286,7 @@ module ifec_tb;
       fork
         begin
           while (edge_count + 1 < core_reset_end) begin
-            if (pair_index < PAIRS && (edge_count + 1 - word_start) % 2 == 0) begin
+            if (pair_index < PAIRS && (edge_count + 1 - word_start) % PAIR_SPACING == 0) begin
               stream_pair(pair_index == 0, cut_word[2*pair_index], cut_word[2*pair_index+1]);
               pair_index++;
             end else begin
@@ -1266,7 +1295,7 @@ module ifec_tb;
           end
           if (trial % 4 == 3) begin
             stream_pair(1'b0, 5, 5);
-            stream_idle(1);
+            stream_idle(PAIR_SPACING - 1);
           end
           noisy_word(channel, 3.0, 1.6);
           send_word(channel, PAIR_SPACING);
@@ -1587,6 +1616,8 @@ module ifec_tb;
     void'($urandom(seed));
 
     if (self_test() != 0) fail("reference model self-test");
+    $display("ACS units %0d: pair spacing %0d, codeword %0d cycles, backward idle %0d, latency %0d",
+             ACS_UNITS, PAIR_SPACING, WORD_CYCLES, IDLE_CYCLES, LATENCY);
 
     case (test_name)
       "workload":       watchdog_edges = 4000;
