@@ -47,7 +47,7 @@ $(BUILD)/%.hash: FORCE
 # -----------------------------------------------------------------------------
 
 LAYOUT_COMMON = flow/config.tcl $(filter-out flow/config.tcl,$(FLOW_CONFIG)) flow/common.tcl \
-                $(sdc_file) $(LAYOUT_TOOL_FILES)
+                flow/path_groups.tcl flow/vt_plan.tcl $(sdc_file) $(LAYOUT_TOOL_FILES)
 sdc_file      = constraints/func.sdc
 
 STAGE_INPUTS_2_floorplan = $(LAYOUT_COMMON) flow/2_floorplan.tcl flow/pdn.tcl $(BUILD)/1_synth.v

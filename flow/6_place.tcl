@@ -24,6 +24,16 @@ detailed_placement
 improve_placement
 check_placement -verbose
 
+# Repair keeps each cell's flavour, but its new cells take their neighbours'
+if {[info exists vt_plan] && $vt_plan} {
+    source flow/vt_plan.tcl
+    vt_plan_restore
+    vt_plan_count $build/reports/6_place.vt.rpt
+    if {[vt_plan_check] > 0} {
+        error "the threshold-voltage plan does not hold after repair"
+    }
+}
+
 # -----------------------------------------------------------------------------
 # Reports
 # -----------------------------------------------------------------------------

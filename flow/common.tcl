@@ -120,6 +120,12 @@ proc report_stage_timing {name} {
     report_tns
     report_wns
 
+    # Loop and branch-metric groups of each array, where the level names them
+    if {[info exists ::acs_arrays]} {
+        source flow/path_groups.tcl
+        report_acs_groups $name $build/reports/$name.acs_groups.rpt
+    }
+
     # ACS recursion, each array on its own
     foreach {label cells} [list forward $forward backward $backward] {
         if {[llength $cells] == 0} {
