@@ -24,22 +24,30 @@ namespace eval ::worst {}
 # metric and valid, updated together, and g_hold.held_metric and
 # g_hold.held_valid, which keep the low half for one cycle at 32 units. The
 # branch metric registers and the candidate registers of u_backward
-# (best_metric, best_valid, base_metric) are outside the loop.
+# (best_metric, best_valid, base_metric) are outside the loop. The branch
+# metric group takes every register of the array's branch metric unit (llr0,
+# llr1, llr_sum, difference_high, mask, source_half, and second_cycle at 32
+# units) into the same state registers.
+#
+# Instance names may carry the u_ifec. prefix of the 64-unit level.
 set ::worst::state {(metric|valid|g_hold\.held_metric|g_hold\.held_valid)\[\d+\](\$[^/]*)?}
+set ::worst::top   {(u_ifec\.)?}
 set ::worst::bank  {u_store\.u_bank[01]_(low|high)\.u_macro}
 
-set ::worst::func_terms [string map [list STATE $::worst::state BANK $::worst::bank] {
-    {forward ACS loop}     register         {^u_forward\.STATE$}    clk   register              {^u_forward\.STATE/D$}                        clk
-    {backward ACS loop}    register         {^u_backward\.STATE$}   clk   register              {^u_backward\.STATE/D$}                       clk
-    {SRAM write}           any              {}                      *     macro                 {^BANK/(addr_in|ce_in|we_in|wd_in)(\[\d+\])?$} clk
-    {SRAM read}            macro            {^BANK$}                clk   any                   {}                                            *
-    {combine}              any              {}                      *     register              {^u_combine\.[^/]+/D$}                        clk
-    {input stream ports}   port             {^in_}                  clk   any                   {}                                            *
-    {output stream ports}  any              {}                      *     port                  {^out_}                                       clk
-    {AXI ports}            port             {^axi_}                 aclk  any                   {}                                            *
-    {AXI ports}            any              {}                      *     port                  {^axi_}                                       aclk
-    {clk to aclk}          {register macro} {}                      clk   {register macro gate} {}                                            aclk
-    {aclk to clk}          {register macro} {}                      aclk  {register macro gate} {}                                            clk
+set ::worst::func_terms [string map [list STATE $::worst::state BANK $::worst::bank TOP $::worst::top] {
+    {forward ACS loop}         register         {^TOPu_forward\.STATE$}          clk   register              {^TOPu_forward\.STATE/D$}                        clk
+    {backward ACS loop}        register         {^TOPu_backward\.STATE$}         clk   register              {^TOPu_backward\.STATE/D$}                       clk
+    {forward branch metrics}   register         {^TOPu_forward_branch\.[^/]+$}   clk   register              {^TOPu_forward\.STATE/D$}                        clk
+    {backward branch metrics}  register         {^TOPu_backward_branch\.[^/]+$}  clk   register              {^TOPu_backward\.STATE/D$}                       clk
+    {SRAM write}               any              {}                               *     macro                 {^TOPBANK/(addr_in|ce_in|we_in|wd_in)(\[\d+\])?$} clk
+    {SRAM read}                macro            {^TOPBANK$}                      clk   any                   {}                                               *
+    {combine}                  any              {}                               *     register              {^TOPu_combine\.[^/]+/D$}                        clk
+    {input stream ports}       port             {^in_}                           clk   any                   {}                                               *
+    {output stream ports}      any              {}                               *     port                  {^out_}                                          clk
+    {AXI ports}                port             {^axi_}                          aclk  any                   {}                                               *
+    {AXI ports}                any              {}                               *     port                  {^axi_}                                          aclk
+    {clk to aclk}              {register macro} {}                               clk   {register macro gate} {}                                               aclk
+    {aclk to clk}              {register macro} {}                               aclk  {register macro gate} {}                                               clk
 }]
 
 set ::worst::shift_terms {
