@@ -104,9 +104,13 @@ module ifec_combine #(
   // --------------------------------------------------------------------------
 
   // A sum without a valid backward end state is forced to -128, below every
-  // valid sum (at least -98).
-  logic [ACS_UNITS-1:0][GROUPS-1:0][7:0]   transition;
-  logic [ACS_UNITS/2-1:0][GROUPS-1:0][7:0] stage2;
+  // valid sum (at least -98). At 64 units the forward metrics come from the
+  // read register in the SRAM channel, a long wire away, so stage 2 holds the
+  // sums alone and its max level moves to stage 3.
+  localparam int STAGE2_WIDTH = (ACS_UNITS == 32) ? ACS_UNITS / 2 : ACS_UNITS;
+
+  logic [ACS_UNITS-1:0][GROUPS-1:0][7:0]    transition;
+  logic [STAGE2_WIDTH-1:0][GROUPS-1:0][7:0] stage2;
 
   always_comb begin
     for (int state = 0; state < ACS_UNITS; state++) begin
@@ -119,27 +123,48 @@ module ifec_combine #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int pair = 0; pair < ACS_UNITS / 2; pair++) begin
-      for (int group = 0; group < GROUPS; group++) begin
-        stage2[pair][group] <= larger(transition[2*pair][group], transition[2*pair+1][group]);
-      end
-    end
-  end
-
   // --------------------------------------------------------------------------
-  // Stage 3: two max levels
+  // Stage 3: two max levels, three at 64 units
   // --------------------------------------------------------------------------
 
   logic [ACS_UNITS/8-1:0][GROUPS-1:0][7:0] stage3;
 
-  always_ff @(posedge clk) begin
-    for (int quad = 0; quad < ACS_UNITS / 8; quad++) begin
-      for (int group = 0; group < GROUPS; group++) begin
-        stage3[quad][group] <= larger(larger(stage2[4*quad][group],   stage2[4*quad+1][group]),
-                                      larger(stage2[4*quad+2][group], stage2[4*quad+3][group]));
+  if (ACS_UNITS == 32) begin : g_pair_max
+
+    always_ff @(posedge clk) begin
+      for (int pair = 0; pair < ACS_UNITS / 2; pair++) begin
+        for (int group = 0; group < GROUPS; group++) begin
+          stage2[pair][group] <= larger(transition[2*pair][group], transition[2*pair+1][group]);
+        end
       end
     end
+
+    always_ff @(posedge clk) begin
+      for (int quad = 0; quad < ACS_UNITS / 8; quad++) begin
+        for (int group = 0; group < GROUPS; group++) begin
+          stage3[quad][group] <= larger(larger(stage2[4*quad][group],   stage2[4*quad+1][group]),
+                                        larger(stage2[4*quad+2][group], stage2[4*quad+3][group]));
+        end
+      end
+    end
+
+  end else begin : g_sums
+
+    always_ff @(posedge clk) begin
+      stage2 <= transition;
+    end
+
+    always_ff @(posedge clk) begin
+      for (int octet = 0; octet < ACS_UNITS / 8; octet++) begin
+        for (int group = 0; group < GROUPS; group++) begin
+          stage3[octet][group] <= larger(larger(larger(stage2[8*octet][group],   stage2[8*octet+1][group]),
+                                                larger(stage2[8*octet+2][group], stage2[8*octet+3][group])),
+                                         larger(larger(stage2[8*octet+4][group], stage2[8*octet+5][group]),
+                                                larger(stage2[8*octet+6][group], stage2[8*octet+7][group])));
+        end
+      end
+    end
+
   end
 
   // --------------------------------------------------------------------------
