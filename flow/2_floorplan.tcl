@@ -166,8 +166,18 @@ set centre_x   [expr {($core_x0 + $core_x1) / 2}]
 set north_half 40.0
 set scan_gap   5.0
 
-set_io_pin_constraint -pin_names [port_names $pins_west] -region left:*
-set_io_pin_constraint -pin_names [port_names $pins_east] -region right:*
+# A level whose strips hold only one end of their edge keeps the stream pins
+# beside them
+set west_span *
+set east_span *
+if {[info exists input_height]} {
+    set west_span [expr {$core_y1 - $input_height}]-[expr {$core_y1}]
+}
+if {[info exists output_height]} {
+    set east_span [expr {$core_y0}]-[expr {$core_y0 + $output_height}]
+}
+set_io_pin_constraint -pin_names [port_names $pins_west] -region left:$west_span
+set_io_pin_constraint -pin_names [port_names $pins_east] -region right:$east_span
 set_io_pin_constraint -pin_names [port_names $pins_north] \
     -region top:[expr {$centre_x - $north_half}]-[expr {$centre_x + $north_half}]
 
@@ -256,13 +266,15 @@ proc make_region {name insts x0 y0 x1 y1} {
         $name [llength $insts] [expr {$x1 - $x0}] [expr {$y1 - $y0}] $x0 $y0 [expr {100 * $fill}]]
 }
 
-# Arrays first, so that logic shared with a neighbour stays with the ACS loop
-set forward_insts  [take_cone forward  $region_forward]
-set backward_insts [take_cone backward $region_backward]
-set combine_insts  [take_cone combine  $region_combine]
-set output_insts   [take_cone output   $region_output]
-set regs_insts     [take_cone regs     $region_regs]
-set input_insts    [take_cone input    $region_input]
+# Arrays first, so that logic shared with a neighbour stays with the ACS loop.
+# A level may give its own order for the rest.
+set take_order {forward backward combine output regs input}
+if {[info exists region_order]} {
+    set take_order $region_order
+}
+foreach name $take_order {
+    set ${name}_insts [take_cone $name [set region_$name]]
+}
 
 # A level may close the gaps between regions to widen its arrays
 set gap 2.16
@@ -271,17 +283,37 @@ if {[info exists region_gap]} {
 }
 set core_mid_y [expr {($core_y0 + $core_y1) / 2}]
 
-# Input strip on the west edge, full height
-set input_x1 [expr {$core_x0 + max($strip_width, \
-    [cells_area $input_insts] / $region_density / $core_height)}]
-make_region input $input_insts $core_x0 $core_y0 $input_x1 $core_y1
+# Input strip on the west edge, full height, or at its north end only when the
+# level gives it a height
+set input_north  [info exists input_height]
+set output_south [info exists output_height]
+if {$input_north} {
+    set input_x1 [expr {$core_x0 + max($strip_width, \
+        [cells_area $input_insts] / $region_density / $input_height)}]
+    make_region input $input_insts $core_x0 [expr {$core_y1 - $input_height}] $input_x1 $core_y1
+    set forward_x0 $core_x0
+} else {
+    set input_x1 [expr {$core_x0 + max($strip_width, \
+        [cells_area $input_insts] / $region_density / $core_height)}]
+    make_region input $input_insts $core_x0 $core_y0 $input_x1 $core_y1
+    set forward_x0 [expr {$input_x1 + $gap}]
+}
 
-# Output strip on the east edge, centred on the ports
-set output_height [expr {$core_height / 2}]
-set output_x0 [expr {$core_x1 - max($strip_width / 2, \
-    [cells_area $output_insts] / $region_density / $output_height)}]
-make_region output $output_insts $output_x0 [expr {$core_mid_y - $output_height / 2}] \
-    $core_x1 [expr {$core_mid_y + $output_height / 2}]
+# Output strip on the east edge, centred on the ports, or at its south end
+# only when the level gives it a height
+if {$output_south} {
+    set output_x0 [expr {$core_x1 - max($strip_width / 2, \
+        [cells_area $output_insts] / $region_density / $output_height)}]
+    make_region output $output_insts $output_x0 $core_y0 $core_x1 [expr {$core_y0 + $output_height}]
+    set backward_x1 $core_x1
+} else {
+    set output_height [expr {$core_height / 2}]
+    set output_x0 [expr {$core_x1 - max($strip_width / 2, \
+        [cells_area $output_insts] / $region_density / $output_height)}]
+    make_region output $output_insts $output_x0 [expr {$core_mid_y - $output_height / 2}] \
+        $core_x1 [expr {$core_mid_y + $output_height / 2}]
+    set backward_x1 [expr {$output_x0 - $gap}]
+}
 
 # AXI4-Lite registers at the north centre
 set regs_height [expr {max(6.0, [cells_area $regs_insts] / $region_density / (2 * $north_half))}]
@@ -291,7 +323,11 @@ make_region regs $regs_insts [expr {$centre_x - $north_half}] [expr {$core_y1 - 
 # ACS arrays take the sides beside the SRAM group, as square as the width allows
 proc array_box {insts x0 x1 y_mid y_min y_max} {
     global region_density array_side_min
-    set area   [expr {[cells_area $insts] / $region_density}]
+    set density $region_density
+    if {[info exists ::array_density]} {
+        set density $::array_density
+    }
+    set area   [expr {[cells_area $insts] / $density}]
     set width  [expr {min($x1 - $x0, max($array_side_min, sqrt($area)))}]
     set height [expr {min($y_max - $y_min, max($array_side_min, $area / $width))}]
     set y0     [expr {max($y_min, min($y_max - $height, $y_mid - $height / 2))}]
@@ -305,19 +341,67 @@ proc array_box {insts x0 x1 y_mid y_min y_max} {
     return [list $x0 $y0 [expr {$x0 + $width}] [expr {$y0 + $height}]]
 }
 
-set forward_box [array_box $forward_insts [expr {$input_x1 + $gap}] \
-    [expr {$west_x - $sram_halo - $gap}] $core_mid_y $core_y0 $core_y1]
+# Beside strips that hold one end of their edge, the forward array stands on
+# the south edge beside the bank it writes and the backward array on the north
+# edge, where its whole side faces the combine
+set forward_mid  $core_mid_y
+set backward_mid $core_mid_y
+set forward_top  $core_y1
+set backward_bottom $core_y0
+if {$input_north} {
+    set forward_mid $core_y0
+    set forward_top [expr {$core_y1 - $input_height - $gap}]
+}
+if {$output_south} {
+    set backward_mid $core_y1
+    set backward_bottom [expr {$core_y0 + $output_height + $gap}]
+}
+
+set forward_box [array_box $forward_insts $forward_x0 \
+    [expr {$west_x - $sram_halo - $gap}] $forward_mid $core_y0 $forward_top]
 make_region forward $forward_insts {*}$forward_box
 
-set backward_x1  [expr {$output_x0 - $gap}]
 set backward_box [array_box $backward_insts [expr {$sram_x1 + $sram_halo + $gap}] \
-    $backward_x1 $core_mid_y $core_y0 $core_y1]
+    $backward_x1 $backward_mid $backward_bottom $core_y1]
 lassign $backward_box bx0 by0 bx1 by1
 make_region backward $backward_insts [expr {$bx0 + $backward_x1 - $bx1}] $by0 $backward_x1 $by1
 
 # Combine over the SRAM group, below the registers
-make_region combine $combine_insts $west_x [expr {$sram_y1 + $sram_halo}] \
-    $sram_x1 [expr {$core_y1 - $regs_height - $gap}]
+set combine_y0 [expr {$sram_y1 + $sram_halo}]
+set combine_y1 [expr {$core_y1 - $regs_height - $gap}]
+make_region combine $combine_insts $west_x $combine_y0 $sram_x1 $combine_y1
+
+# Where the level names them, the read registers alone take the north end of
+# the SRAM channel, beside the combine that they feed, and their rebase logic
+# stays free to sit between the macro pins and them
+if {[info exists region_read]} {
+    set read_insts {}
+    foreach inst [find_insts $region_read] {
+        if {[[$inst getMaster] isSequential] && ![info exists owner($inst)]} {
+            set owner($inst) read
+            lappend read_insts $inst
+        }
+    }
+    make_region read $read_insts [expr {$west_x + $sram_width + $sram_halo}] \
+        [expr {$sram_y1 - $read_height}] [expr {$east_x - $sram_halo}] $sram_y1
+}
+
+# The candidate sums leave the backward array westward across the edge that
+# it shares with the combine, on the horizontal layers alone. Where the level
+# asks for it, a band along that edge is held to a lower cell density so that
+# those layers keep their tracks.
+if {[info exists interface_band]} {
+    lassign $interface_band band_width band_density
+    set band_x0 [expr {$bx0 + $backward_x1 - $bx1}]
+    set band_y0 [expr {max($by0, $combine_y0)}]
+    set band_y1 [expr {min($by1, $combine_y1)}]
+    set band [odb::dbBlockage_create $block [expr {round($band_x0 * $dbu)}] [expr {round($band_y0 * $dbu)}] \
+        [expr {round(($band_x0 + $band_width) * $dbu)}] [expr {round($band_y1 * $dbu)}]]
+    $band setMaxDensity $band_density
+    $band setSoft
+    puts [format "region band      %.1f x %.1f um at (%.1f, %.1f), cells at most %.0f%%" \
+        $band_width [expr {$band_y1 - $band_y0}] $band_x0 $band_y0 $band_density]
+}
 
 set free [expr {[llength [$block getInsts]] - [array size owner]}]
 puts "cells in no region: $free"

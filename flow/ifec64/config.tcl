@@ -16,7 +16,7 @@ set design          ifec64
 unset die_width die_height
 
 # Region members carry the prefix of the ifec instance
-set region_input    {u_ifec.u_input* u_ifec.u_branch* u_ifec.u_control*}
+set region_input    {u_ifec.u_input*}
 set region_forward  {u_ifec.u_forward.*}
 set region_backward {u_ifec.u_backward.*}
 set region_combine  {u_ifec.u_combine.*}
@@ -24,10 +24,26 @@ set region_output   {u_ifec.u_output.*}
 set region_regs     {u_ifec.u_regs.*}
 
 # A 64-unit butterfly needs a column of 57 um to match the wire density of the
-# routed 32-unit arrays. The regions abut, because every micron of the width
-# goes to the arrays.
+# routed 32-unit arrays. Full-height strips leave the arrays only 51 to 53 um
+# of this core, so the input strip holds the north end of the west edge and
+# the output strip the south end of the east edge, and the arrays reach the
+# core's sides below and above them. The forward array then stands beside the
+# bank it writes, and the backward array's whole west side faces the combine,
+# which takes its 2,048 candidate-sum wires.
 set array_side_min  57.0
 set region_gap      0.0
+set input_height    80.0
+set output_height   60.0
+
+# The arrays fill their columns more loosely than the other regions, and the
+# backward array leaves a band along its shared edge with the combine half
+# empty, because the candidate sums cross that edge on M2, M4 and M6 only
+set array_density   0.57
+set interface_band  {6.0 50.0}
+
+# The input strip takes the control before the output buffer does, so the
+# logic that both read stays beside the control
+set region_order    {forward backward combine input output regs}
 
 # -----------------------------------------------------------------------------
 # Power grid
@@ -36,11 +52,29 @@ set region_gap      0.0
 # The M8/M9 mesh pitch is scaled from ifec, which drew 40.8 mW on a core of
 # 27,329 um2 and dropped 1.92% with a 21.6 um mesh. Scaling the pitch by the
 # inverse square root of the power density ratio keeps the mesh drop near
-# that figure. At 70 mW on the trial core of 36,695 um2 the density is 1.278
-# times that of ifec, which gives 21.6 / sqrt(1.278) = 19.11 um, rounded down
-# to 19.04 um on the 0.08 um M9 tracks. The estimate of 70 mW (65 to 75 mW)
-# stands until the derivative's workload has its own power figure.
-set power_estimate_mw    70.0
+# that figure. The derivative's first workload power figure, 60.0 mW at
+# global route of its trial placement (about 63 mW once a clock tree is
+# added), on the trial core of 37,750 um2 is 1.065 times the power density of
+# ifec, which gives 21.6 / sqrt(1.065) = 20.93 um, 20.88 um on the 0.08 um M9
+# tracks.
+set power_estimate_mw    60.0
 set reference_power_mw   40.8
 set reference_core_area  27329.0
 set reference_mesh_pitch 21.6
+
+# -----------------------------------------------------------------------------
+# Threshold voltage
+# -----------------------------------------------------------------------------
+
+# Chosen by stage of the ACS loop, not by slack, because the loop paths of an
+# array are nearly alike and SLVT by slack would take every loop cell. State
+# registers take SLVT, butterflies LVT, and compare and select cells SLVT in
+# order of slack up to the target share, LVT beyond it. The rest stays RVT.
+set vt_plan              1
+set acs_arrays           {forward backward}
+set acs_state_registers  {ARRAY.metric* ARRAY.valid*}
+set acs_select_registers {ARRAY_branch.mask* ARRAY_branch.source_half*}
+set acs_branch_registers {ARRAY_branch.*}
+set vt_slvt_max          28.0
+set vt_rvt_min           30.0
+set vt_slvt_target       12.0
