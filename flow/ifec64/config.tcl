@@ -35,11 +35,13 @@ set region_gap      0.0
 set input_height    80.0
 set output_height   60.0
 
-# The arrays fill their columns more loosely than the other regions, and the
-# backward array leaves a band along its shared edge with the combine half
-# empty, because the candidate sums cross that edge on M2, M4 and M6 only
-set array_density   0.57
-set interface_band  {6.0 50.0}
+# The arrays fill their columns at 52%, against 62% for the other regions,
+# and the backward array holds a band along its shared edge with the combine
+# to 40%, because the candidate sums cross that edge on M2, M4 and M6 only.
+# At 57% and a 6 um band at 50% global route still overflowed by 1 to 3
+# inside the backward array.
+set array_density   0.52
+set interface_band  {8.0 40.0}
 
 # The input strip takes the control before the output buffer does, so the
 # logic that both read stays beside the control
