@@ -30,6 +30,7 @@ include tools/equiv.mk
 include tools/leakage.mk
 include tools/views.mk
 include tools/eco.mk
+include tools/power.mk
 
 # -----------------------------------------------------------------------------
 # Content stamps
@@ -274,6 +275,19 @@ sram-paths:
 	  || { tail -20 $(BUILD)/logs/sram_paths.log; exit 1; }
 	@sed -n '/^SRAM paths/,$$p' $(BUILD)/logs/sram_paths.log | tee $(REPORTS)/sram_paths_$(basename $(notdir $(SRAM_DEF))).txt
 
+# Workload power and static IR drop of a stage before sign-off, from the
+# activity of the stage netlist on the workload run (a trial's first power
+# figure, and the grid's check before routing)
+POWER_SPEF ?=
+
+power-estimate: $(BUILD)/$(POWER_STAGE).odb $(BUILD)/power/$(POWER_STAGE).saif
+	@mkdir -p $(BUILD)/logs $(REPORTS)
+	BUILD=$(BUILD) POWER_DB=$< POWER_ACTIVITY=$(BUILD)/power/$(POWER_STAGE).saif POWER_SPEF=$(POWER_SPEF) \
+	  POWER_REPORT=$(REPORTS)/power_$(POWER_STAGE).rpt \
+	  $(LAYOUT_SHELL) scripts/power_estimate.tcl > $(BUILD)/logs/power_$(POWER_STAGE).log 2>&1 \
+	  || { tail -5 $(BUILD)/logs/power_$(POWER_STAGE).log; exit 1; }
+	@cat $(REPORTS)/power_$(POWER_STAGE).rpt
+
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
@@ -289,4 +303,5 @@ signoff: gds leakage scan-enable views
 
 .PHONY: floorplan scan gplace stitch place groute cts route eco final gds picture ci signoff \
         leakage scan-enable views handoff check-scan-shift check-reset-rtl check-reset-netlist check-vt-mix \
-        check-floorplan check-overflow check-clock-skew check-lef worst-paths leakage-split sram-paths
+        check-floorplan check-overflow check-clock-skew check-lef worst-paths leakage-split sram-paths \
+        power-estimate
