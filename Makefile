@@ -183,6 +183,15 @@ $(PICTURE): $(PICTURE_DEF) scripts/layout_picture.py
 
 picture: $(PICTURE)
 
+# Usage of every global-route cell against its capacity, with the regions
+CONGESTION_MAP ?= $(BUILD)/reports/7_groute_congestion.png
+
+$(CONGESTION_MAP): $(BUILD)/7_groute.def scripts/congestion_map.py
+	@mkdir -p $(@D)
+	python3 scripts/congestion_map.py $(BUILD)/reports/7_groute.gcells.csv $< $@
+
+congestion-map: $(CONGESTION_MAP)
+
 # -----------------------------------------------------------------------------
 # Own checks
 # -----------------------------------------------------------------------------
@@ -301,7 +310,7 @@ ci:
 signoff: gds leakage scan-enable views
 	scripts/signoff.sh
 
-.PHONY: floorplan scan gplace stitch place groute cts route eco final gds picture ci signoff \
+.PHONY: floorplan scan gplace stitch place groute cts route eco final gds picture congestion-map ci signoff \
         leakage scan-enable views handoff check-scan-shift check-reset-rtl check-reset-netlist check-vt-mix \
         check-floorplan check-overflow check-clock-skew check-lef worst-paths leakage-split sram-paths \
         power-estimate
