@@ -13,7 +13,9 @@ The IFEC slice decodes the shortened Hamming (62,56) inner code of one
 optical lane by max-log forward-backward decoding on the 64-state syndrome
 trellis. It takes two 4-bit channel LLRs a cycle from the PAM4 demapper and
 hands 56 soft information-bit LLRs a codeword to the RS(544,514) decoder,
-two a cycle. The block is one flat level, ``ifec``, on ASAP7 at 830 MHz.
+two a cycle. The block is one flat level, ``ifec``, on ASAP7 at 830 MHz. The
+derivative ``ifec64`` (section 14) is the same decoder with 64 ACS units a
+direction and decodes a codeword every 31 cycles.
 
 The main figures are given in the following table.
 
@@ -22,7 +24,7 @@ Item                                    Value
 ======================================  ===============================================
 Core clock ``clk``                      830 MHz, period 1.2048 ns
 Register clock ``aclk``                 415 MHz, period 2.4096 ns, ``clk`` divided by 2
-ACS units a direction, ``ACS_UNITS``    32 (64 allowed)
+ACS units a direction, ``ACS_UNITS``    32 in ``ifec``, 64 in ``ifec64``
 Codeword period                         62 cycles at 32 units, 31 at 64
 Latency, pair 30 to first output        71 cycles at most (section 5.4)
 Memories                                four ``fakeram7_64x256`` (64 words of 256 bits)
@@ -307,9 +309,9 @@ that starts after codeword n+1 is complete. By section 5.2, t(n+1) is at least
 t(n)+62 (t(n)+31 at 64 units), and the next start follows at least 2 edges
 later (1 at 64 units).
 
-Within a codeword, the last forward write (word 29) lands at edge p(29)+5 at
-32 units and p(29)+4 at 64 units, that is at t+3 at the closest spacing, and
-the backward pass reads word 29 only after that edge. The forward metrics of section 3 are read before its
+Within a codeword, the last forward write (word 29) lands at edge p(28)+5 at
+32 units and p(28)+4 at 64 units, that is at t+3 or earlier at the closest
+spacing, and the backward pass reads word 29 only after that edge. The forward metrics of section 3 are read before its
 LLRs leave the combine, so every read of codeword n lies between t(n)+3 and
 t(n)+61 (t(n)+33 at 64 units). The proof of reuse then reads as given in the
 following table, with t = t(n).
@@ -518,9 +520,11 @@ about 43 remain once global routing keeps a quarter in reserve. In a region
 the clock. The narrower columns of the frozen outline route, as section 9.2
 says, so the cut estimate above is an upper bound for this netlist.
 
-At ``ACS_UNITS`` = 64 a butterfly spans 64 positions and about 1,920 wires
-cross a cut. The regions must then be about twice as wide, which this
-outline cannot hold. A change to 64 units needs a new floorplan.
+At ``ACS_UNITS`` = 64 a butterfly spans 64 positions. Each butterfly is a
+six-dimensional cube, so any cut that splits the 64 units in half is
+crossed by 512 wires a butterfly, 1,536 for the three, whatever the
+arrangement of the units. This outline cannot hold such arrays, and the
+derivative has a floorplan of its own (section 14.4).
 
 9.4 Routing and power grid
 --------------------------
@@ -711,8 +715,11 @@ TT 25 C is reported before and after the recovery.
 ====================
 
 The testbench is self-checking and compares every output pair with the
-reference model bit for bit. The runs are made at the chosen ``ACS_UNITS``,
-since the testbench does not override parameters. The rules are covered as
+reference model bit for bit. Each level's design JSON sets the define
+``IFEC_ACS_UNITS`` for the testbench, which selects the design (``ifec`` or
+``ifec64``) and derives every size-dependent figure from it, since the
+testbench does not override parameters. Both levels run the same twelve runs
+with the same checks. The rules are covered as
 given in the following table.
 
 ====================================  =======  ==================================================================
@@ -731,8 +738,9 @@ Input contract                        4.1      Early start (one during a complet
 Throughput and latency                5.4      Sustained workload of at least 10 codewords at the closest
                                                spacing, printing the mean output spacing and largest latency,
                                                with an assertion on every codeword's latency
-Bank, slot and SRAM use               5.5      Assertions on SRAM read and write, bank and slot reuse and
-                                               backward idle cycles, in every run
+Bank, slot and SRAM use               5.5      Assertions on SRAM read and write, bank and slot reuse,
+                                               reads after writes, boundary 30 in the write register and
+                                               backward idle cycles, in every run at both sizes
 Registers                             6        Register run (reset values, WSTRB, a CLIP write of 0, unmapped
                                                addresses, counter clears, a clear and an increment in one
                                                cycle, counters preset near the top of their range)
@@ -763,3 +771,198 @@ been low at a clock edge. Until the first reset has acted, the registers,
 the copy among them, hold whatever start state the simulator gave them, and
 a check of that state would report faults that the design cannot have once
 it is reset.
+
+14 Derivative ifec64
+====================
+
+14.1 Level
+----------
+
+The derivative ``ifec64`` is the decoder of sections 1 to 13 with 64 ACS
+units a direction. Its top module ``ifec64`` (``rtl/ifec64.sv``) holds
+``ifec`` with ``ACS_UNITS`` = 64 as ``u_ifec`` and has exactly the ports of
+``ifec``, so every flat instance name starts with ``u_ifec.`` and the
+hand-off cell has its own name. Clocks, modes, port budgets, the register
+map, the SRAMs and the sign-off corners are those of ``ifec``. The level is
+built with ``make DESIGN=ifec64`` in ``build/ifec64`` from ``rtl/ifec64.f``
+and the settings of ``flow/ifec64/config.tcl`` over those of ``ifec``, and it
+is signed off by ``signoff/ifec64.toml`` against the limits of
+``signoff/ifec64.limits.toml``. Its main figures are given in the following
+table.
+
+======================================  ===============================================
+Item                                    Value
+======================================  ===============================================
+ACS units a direction                   64, one state each, one section a cycle
+Input contract                          a pair in any cycle, starts at least 31 apart
+Codeword period                         31 cycles
+Latency, pair 30 to first output pair   37 cycles (limit 71)
+Backward array idle a codeword          3 cycles at least
+Cells, synthesized                      74,996 (9,927 flip-flops)
+Cells, placed (trial)                   81,909 standard cells without taps
+Cell ceiling                            174,000
+======================================  ===============================================
+
+14.2 Schedule
+-------------
+
+The schedule is the 64-unit column of sections 5.4 and 5.5. Unit u of an
+array owns state u. Each butterfly is a six-stage XOR network over 64
+positions, built as two lanes of the five-stage ``ifec_permutation`` behind
+a half select, and there is no holding register. The edges of the workload
+run at the closest spacing, with a pair every cycle and starts 31 cycles
+apart, are given in the following table, counted from the edge t that takes
+pair 30. They agree with section 5.4.
+
+===================================================  ==========================
+Step                                                 Edge
+===================================================  ==========================
+Forward update of section k                          p(k)+2
+Word k+1 of the bank written                         p(k)+4, word 29 at t+2
+SRAM read of word k                                  t+2+(30-k), word 29 at t+3
+Boundary 30 from the write register to the combine   t+3, never through the SRAM
+Pair k replayed into the branch metrics              t+1+(30-k), pair 3 at t+28
+Backward update of section k                         t+2+(30-k)
+LLRs of section k leave the combine                  t+7+(30-k)
+First output pair taken                              t+37
+===================================================  ==========================
+
+Boundary 30 has no spare edge: a backward pass that started one edge later
+would give the combine the next codeword's start values. Measured in the
+same run, the last bank read of a codeword (t+29) lies 9 edges before the
+next write of that bank, the last replay (t+28) 8 edges before the next
+push into that slot, and the last send of an output slot 7 edges before its
+next write. Assertions in the RTL check at both sizes that no bank word is
+read before the codeword that owns the bank has written it, that the write
+register still holds boundary 30 when the combine takes section 30, that no
+SRAM is read and written in one cycle, and that the backward array is idle
+at least 3 cycles a codeword.
+
+The combine is that of section 3 with one change at 64 units. Its stage 2
+holds the transition sums alone, and stage 3 takes three max levels, because
+the forward metrics come from the read register in the SRAM channel, a long
+wire away. The pipeline keeps its five stages.
+
+14.3 Size
+---------
+
+The synthesized netlist has 74,996 cells and 9,927 flip-flops, 10,412.8 um2
+of cells, and 11,136.5 um2 once every flip-flop is counted at the area of
+its scan twin. The arrays and the combine hold 86% of the placed cells. The
+first synthesis at 64 units, before the change of section 14.2, had 72,419
+cells. The placed trial has 81,909 standard cells without taps, below the
+plan's estimate of 87,000 and well inside the ceiling of 174,000.
+
+14.4 Floorplan
+--------------
+
+The outline is a trial until the derivative's RTL is frozen. The floorplan
+stage derives it by the rule of section 9.1, from the scan-inserted cell
+area, as given in the following table.
+
+=============================================  ==============================
+Item                                           Value
+=============================================  ==============================
+Standard cells, scan-inserted                  11,136.5 um2 (74,996 cells)
+SRAM, four macros                              6,224.4 um2
+Core area at 46%                               37,741 um2
+Die height H, from (1.25 H - 4.32)(H - 4.32)   177.65 um
+Core rounded to 642 rows and 4,033 sites       217.782 x 173.340 um
+Die                                            222.102 x 177.660 um
+Aspect ratio of the die                        1.2502
+Starting utilization of the core               45.99%
+=============================================  ==============================
+
+Data flows from west to east as in ``ifec``, and the SRAM group, its
+channel and the combine above it keep their places. Full-height strips on
+the west and east edges would leave each array a column of only 51 to 53 um
+of this core, against the 57 um that a 64-unit butterfly needs to keep the
+wire density of the routed 32-unit arrays. The input strip therefore holds
+only the north end of the west edge and the output strip the south end of
+the east edge, each with its stream pins, and the arrays reach the core's
+sides below and above them. The regions of the placed trial are given in
+the following table.
+
+=================  ==========================  =====================  =======
+Region             Place                       Size                   Fill
+=================  ==========================  =====================  =======
+Input strip        West edge, north end        6.0 x 80.0 um          42%
+Forward array      South-west corner           60.5 x 86.1 um         52%
+SRAM group         South centre                92.5 x 94.5 um         macros
+Combine            Above the SRAM group        92.4 x 70.7 um         45%
+Registers          North edge, centre          80.0 x 6.0 um          6%
+Backward array     North-east corner           60.5 x 113.3 um        52%
+Output strip       East edge, south end        11.1 x 60.0 um         62%
+=================  ==========================  =====================  =======
+
+The forward array stands beside the bank column that it writes, and the
+backward array's whole west side faces the combine, which takes its 2,048
+candidate-sum wires across that edge on M2, M4 and M6. The arrays are
+filled to 52%, and an 8 um band of the backward array along that edge is
+held to 40% of cells, so that these layers keep their tracks. The control
+and the branch metric units are left to the placer. The units of each
+array lie along its long side. Pins stand on the edges of ``ifec``, every
+third M7 track is reserved, and there are 16 scan chains, one of them for
+``aclk``.
+
+14.5 Power grid and IR drop
+---------------------------
+
+The grid is that of section 9.4, and the pitch of its M8 and M9 mesh is
+derived from the derivative's first workload power figure, 60.0 mW at global
+route of the first trial. On the trial core that is 1.065 times the power
+density of ``ifec`` (40.8 mW on 27,329 um2 with a 21.6 um mesh), so the
+pitch is 21.6 / sqrt(1.065) = 20.93 um, 20.88 um on the M9 tracks, which
+keeps the mesh drop near that of ``ifec``. On the placed trial the workload
+draws 62.0 mW with the SRAMs at 3 mW each, and the static drop estimated at
+global route is 2.17% on VDD and 1.59% on VSS, before any clock tree
+(``make power-estimate``, run R10). These are estimates, and the limit of 3%
+a rail is judged by sign-off on the routed block.
+
+14.6 Threshold voltage
+----------------------
+
+The loop paths of an array are nearly alike, so a choice by slack would
+take every loop cell to SLVT, about a third of the block. The flavours are
+therefore chosen by stage of the ACS loop, as given in the following
+table.
+
+=========================================  ========================================
+Cells                                      Flavour
+=========================================  ========================================
+State registers of each array              SLVT
+Compare and select cells of the ACS units  SLVT in order of slack up to 12% of the
+                                           block, LVT beyond it
+Butterflies                                LVT
+Other cells of the arrays                  LVT or RVT as synthesized
+Combine, input and output buffers, SRAM    RVT
+channel, control, registers, hold buffers
+=========================================  ========================================
+
+The stage of a cell is found from the netlist's structure, because synthesis
+keeps names on registers only. The loop of an array is the set of cells in
+both the fan-out and the fan-in of its state registers, and a loop cell that
+reads a net derived only from the mask and half-select registers is a
+butterfly. The layout applies the plan after the scan swap, keeps every
+cell's flavour through sizing, restores the plan after placement repair, and
+stops a stage whose mix breaks it. On the placed trial the block has 10.2%
+SLVT and 40.0% RVT cells, against the limits of 28% and 30%.
+
+14.7 Timing at placement
+------------------------
+
+The placed trial's setup slack at SS, with ideal clocks, 5% OCV and the
+locked uncertainty, is given in the following table (run R10).
+
+=============================================  ============  ============
+Paths                                          Placement     Global route
+=============================================  ============  ============
+Worst of the block                             -87.4 ps      -48.3 ps
+Forward ACS loop                               +110.8 ps     +94.8 ps
+Backward ACS loop                              +133.1 ps     +96.4 ps
+=============================================  ============  ============
+
+The worst paths run from the forward branch-metric registers into the
+forward state registers, through their fan-out across the array. Global
+route reads them with the wires' own layers, and placement with one wire
+model for every net, which makes long nets slower.
