@@ -15,7 +15,10 @@ through it and recomputed its budgets. A second review of the revised plan
 added four cases (R2-1 to R2-4). Every finding was fixed in the plan, and the
 specification and the interface specification now carry the fixes. Two
 findings on release 1.0 (R3-1 and R3-2) were fixed in release 1.1 by an ECO
-on the handed-off database and a stricter clock check.
+on the handed-off database and a stricter clock check. The plan of the
+64-unit derivative ``ifec64`` was reviewed in the same way before its design
+work, and its five findings (D64-1 to D64-5) are covered by the runs of its
+first trial.
 
 The findings are summarized in the following table. The last column names the
 testbench run, assertion, check or run record that covers each one.
@@ -56,6 +59,17 @@ R3-1   Scan enable transitions untimed; a SE pin  high      Shift constraints ti
        on the port net misses hold                          delay cell where its tree starts       (shift goals), SE report of the stage
 R3-2   SRAM clock offset from the registers       medium    Offset window for each SRAM pin,       ``make check-clock-skew``, fault
        unbounded                                            derived from the SRAM path slacks      ``sram_clock_on_early_branch``
+D64-1  Last forward metrics read before they      high      Boundary 30 from the write register,   ``ifec64`` ``workload`` run (31 and 37
+       are written at a pair a cycle                        reads of words 28 and 29 after their   cycles), ``a_read_after_write``,
+                                                            writes; no later start needed          ``a_end_bypassed``, ``a_one_access``
+D64-2  Grid placement does not halve the          high      Claim dropped; arrays as columns of    Global route of R10, no overflow in
+       butterfly load across an array                       60.5 um with corner strips             either array, congestion map
+D64-3  SLVT by slack takes every loop cell        high      SLVT by stage: state registers and     Vt counts by region and class in R10
+                                                            compare cells up to 12%                (10.2% SLVT at placement)
+D64-4  RVT floor needs the combine RVT            medium    Combine, buffers, channel, control,    Vt counts by region in R10 (40.0% RVT)
+                                                            registers and hold buffers RVT
+D64-5  Power reason wrong                         low       Reason corrected: cell count, not      ``make power-estimate`` in R10 (62.0
+                                                            activity                               mW, drop 2.17% and 1.59%)
 =====  =========================================  ========  =====================================  ======================================
 
 2 Findings
@@ -267,6 +281,63 @@ mean arrival, derived from the SRAM read and write slacks, and the check
 fails a pin outside it. A planted fault that moves one SRAM's clock pin so
 must fail the check.
 
+2.17 D64-1 Forward metrics at a pair a cycle
+--------------------------------------------
+
+With a pair every cycle and pair 30 at edge t, boundary 30 is in the write
+register at about t+2 and words 28 and 29 are written at about t+1 to t+3,
+while backward sections 30 and 29 want their forward metrics at the
+combine's add stage at about t+3 to t+5. Through the SRAM, boundary 30 would
+arrive too late, and an early read of word 28 or 29 would return the
+previous codeword's metrics or read and write one bank in one cycle.
+
+The 64-unit workload shows word 29 written at t+2 and read at t+3, and
+boundary 30 taken from the write register at t+3, so no later backward
+start was needed and the latency stays 37 cycles. Assertions in every run
+at both sizes fail a read of a word that the owning codeword has not
+written, a combine that takes section 30 while the write register no
+longer holds boundary 30, and an SRAM read and written in one cycle. Each
+was seen to fail on a planted fault.
+
+2.18 D64-2 Butterfly load across an array
+-----------------------------------------
+
+Each butterfly is a six-dimensional cube, so any balanced cut of 64 units is
+crossed by 512 wires a butterfly, whether the units stand in a line or a
+grid, and a grid only lengthens the loop wires. The claim that a grid halves
+the load was dropped. The arrays are columns with the units along the long
+side, 60.5 um wide, which the corner strips of section 14.4 of the
+specification make room for. The first trial's backward array overflowed
+where its candidate sums enter the combine, and the floorplan was revised
+for it. Global route of R10 shows no overflow in either array.
+
+2.19 D64-3 SLVT cap on symmetric loops
+--------------------------------------
+
+Every unit and mask of an array has the same gates and wire lengths, so a
+choice by slack would take about 27,900 cells to SLVT, 32% of the block,
+against the cap of 28%. SLVT is chosen by stage: the state registers, and
+the compare and select cells up to 12% of the block in order of slack, with
+the butterflies in LVT. The placed trial of R10 has 10.2% SLVT, and both
+loops close with over 90 ps.
+
+2.20 D64-4 RVT floor
+--------------------
+
+With the arrays and the combine at 85 to 92% of cells, the RVT floor of 30%
+holds only if the combine and the hold buffers stay RVT. The combine, input
+and output buffers, SRAM channel, control, register file and hold buffers
+are RVT, and every placed stage counts cells by region and flavour. The
+placed trial of R10 has 40.0% RVT.
+
+2.21 D64-5 Power estimate basis
+-------------------------------
+
+Every ACS unit is busy every cycle at both sizes, so the derivative's power
+rises with its cell count, not with activity. The plan's reason was
+corrected. R10 gives the power of the 64-unit workload on the placed trial
+and the static drop that it gives.
+
 3 Checked and sound
 ===================
 
@@ -282,3 +353,13 @@ The reviewers worked the following items and found them sound:
   each edge
 * the SRAM read path and the M6 capacity over one macro column for 448 write
   nets
+
+The review of the derivative found the following sound: the 31-cycle period
+and 32 slices a lane, the backward array idle 3 cycles a codeword, the
+output slot margin of 7 edges with the stream busy 28 of 31 cycles, early
+starts, a 32nd pair and the start spacing at 64 units, a pair in the first
+cycle after ``rst_n`` rises, 16 scan chains of about 584 flip-flops, the
+loop budget of about 1,150 ps, the IR estimate of about 2.6% and the cell
+ceiling of 174,000. Its outline estimate of 223 x 178.5 um rested on a cell
+area that the first synthesis did not reach, and the trial core is 217.8 x
+173.3 um.
