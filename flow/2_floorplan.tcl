@@ -398,7 +398,6 @@ if {[info exists interface_band]} {
     set band [odb::dbBlockage_create $block [expr {round($band_x0 * $dbu)}] [expr {round($band_y0 * $dbu)}] \
         [expr {round(($band_x0 + $band_width) * $dbu)}] [expr {round($band_y1 * $dbu)}]]
     $band setMaxDensity $band_density
-    $band setSoft
     puts [format "region band      %.1f x %.1f um at (%.1f, %.1f), cells at most %.0f%%" \
         $band_width [expr {$band_y1 - $band_y0}] $band_x0 $band_y0 $band_density]
 }

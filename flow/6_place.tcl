@@ -5,6 +5,14 @@
 source flow/common.tcl
 open_stage 5_stitch
 
+# A partial blockage shapes global placement only. Legal placement would
+# refuse the taps under it, so it goes before repair.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
