@@ -69,7 +69,7 @@ D64-3  SLVT by slack takes every loop cell        high      SLVT by stage: state
 D64-4  RVT floor needs the combine RVT            medium    Combine, buffers, channel, control,    Vt counts by region in R10 (40.0% RVT)
                                                             registers and hold buffers RVT
 D64-5  Power reason wrong                         low       Reason corrected: cell count, not      ``make power-estimate`` in R10 (62.0
-                                                            activity                               mW, drop 2.17% and 1.59%)
+                                                            activity                               mW, drop 2.15% and 1.60%)
 =====  =========================================  ========  =====================================  ======================================
 
 2 Findings

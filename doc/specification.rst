@@ -915,7 +915,7 @@ density of ``ifec`` (40.8 mW on 27,329 um2 with a 21.6 um mesh), so the
 pitch is 21.6 / sqrt(1.065) = 20.93 um, 20.88 um on the M9 tracks, which
 keeps the mesh drop near that of ``ifec``. On the placed trial the workload
 draws 62.0 mW with the SRAMs at 3 mW each, and the static drop estimated at
-global route is 2.17% on VDD and 1.59% on VSS, before any clock tree
+global route is 2.15% on VDD and 1.60% on VSS, before any clock tree
 (``make power-estimate``, run R10). These are estimates, and the limit of 3%
 a rail is judged by sign-off on the routed block.
 
@@ -952,14 +952,20 @@ SLVT and 40.0% RVT cells, against the limits of 28% and 30%.
 ------------------------
 
 The placed trial's setup slack at SS, with ideal clocks, 5% OCV and the
-locked uncertainty, is given in the following table (run R10).
+locked uncertainty, is given in the following table (run R10). The loop
+rows count the paths from the state registers of an array to their own D
+pins.
 
 =============================================  ============  ============
 Paths                                          Placement     Global route
 =============================================  ============  ============
-Worst of the block                             -87.4 ps      -48.3 ps
-Forward ACS loop                               +110.8 ps     +94.8 ps
-Backward ACS loop                              +133.1 ps     +96.4 ps
+Worst of the block                             -84.1 ps      -51.9 ps
+Forward ACS loop                               +111.0 ps     +99.7 ps
+Backward ACS loop                              +140.0 ps     +100.9 ps
+Forward branch metrics into the state          -84.1 ps      -51.9 ps
+registers
+Backward branch metrics into the state         +27.3 ps      +33.6 ps
+registers
 =============================================  ============  ============
 
 The worst paths run from the forward branch-metric registers into the

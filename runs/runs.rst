@@ -11,16 +11,17 @@ hold is at FF once the clock trees are built (ideal clocks before). Overflow
 is in tracks at global route. DRC counts the sign-off deck's markers where
 sign-off ran, otherwise the router's.
 
-===  =========================  =======  =====  ===  =====  ========  =====  =========
-Run  Stage reached              Commit   WNS    TNS  Hold   Overflow  DRC    Cell area
-===  =========================  =======  =====  ===  =====  ========  =====  =========
-R01  synthesis                  ba3de61  +1     0    n/a    n/a       n/a    5,860 um2
-R02  global route               be07277  +38.5  0    -5.2   114       n/a    6,788 um2
-R03  sign-off                   db5b172  +55.1  0    +7.0   114       136    6,798 um2
-R04  sign-off                   8b2280b  +69.0  0    +10.5  12        1,173  6,829 um2
-R05  sign-off PASS              707060d  +35.7  0    +7.9   0         0      6,820 um2
-R06  leakage ECO sign-off PASS  dabfb11  +15.2  0    +7.9   0         0      6,820 um2
-R07  clean make signoff, PASS   c7342f2  +15.2  0    +7.9   0         0      6,820 um2
-R08  release 1.0, PASS          53dec5c  +15.2  0    +7.9   0         0      6,820 um2
-R09  release 1.1, PASS          2d3640f  +15.2  0    +7.6   0         0      6,820 um2
-===  =========================  =======  =====  ===  =====  ========  =====  =========
+===  ==========================  =======  =====  ======  =====  ========  =====  ==========
+Run  Stage reached               Commit   WNS    TNS     Hold   Overflow  DRC    Cell area
+===  ==========================  =======  =====  ======  =====  ========  =====  ==========
+R01  synthesis                   ba3de61  +1     0       n/a    n/a       n/a    5,860 um2
+R02  global route                be07277  +38.5  0       -5.2   114       n/a    6,788 um2
+R03  sign-off                    db5b172  +55.1  0       +7.0   114       136    6,798 um2
+R04  sign-off                    8b2280b  +69.0  0       +10.5  12        1,173  6,829 um2
+R05  sign-off PASS               707060d  +35.7  0       +7.9   0         0      6,820 um2
+R06  leakage ECO sign-off PASS   dabfb11  +15.2  0       +7.9   0         0      6,820 um2
+R07  clean make signoff, PASS    c7342f2  +15.2  0       +7.9   0         0      6,820 um2
+R08  release 1.0, PASS           53dec5c  +15.2  0       +7.9   0         0      6,820 um2
+R09  release 1.1, PASS           2d3640f  +15.2  0       +7.6   0         0      6,820 um2
+R10  ifec64 trial, global route  cf97ad4  -51.9  -2,994  n/a    2         n/a    11,859 um2
+===  ==========================  =======  =====  ======  =====  ========  =====  ==========
