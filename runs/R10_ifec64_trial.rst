@@ -95,8 +95,10 @@ their logic, 1,098 without) crowded the channel's mouth. Copies of the
 branch-metric registers for each quarter of an array, in the RTL, made the
 placement worse (-141.8 and -50.1 ps, 33 overflow in the backward array),
 because the copies stayed beside their common source logic. Branch-metric
-registers on LVT moved the placement to -431.9 ps. The RTL and settings of
-those trials were not committed.
+registers on LVT moved the placement to -431.9 ps. Planning the buffers of
+every net anew in placement repair gave -160.7 and -99.3 ps, and letting
+timing repair copy registers changed nothing. The RTL and settings of those
+trials were not committed.
 
 4 Timing
 ========
