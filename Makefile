@@ -11,13 +11,14 @@ THREADS ?= 8
 # -----------------------------------------------------------------------------
 
 # A derivative level has its own source list and layout settings, which every
-# layout stage and check reads through FLOW_CONFIG
+# layout stage and check reads through FLOW_CONFIG. Both follow DESIGN and
+# not the environment, where a calling make of another level exports its own.
 ifeq ($(DESIGN),ifec)
-RTL_LIST    ?= rtl/files.f
-FLOW_CONFIG ?= flow/config.tcl
+RTL_LIST    := rtl/files.f
+FLOW_CONFIG := flow/config.tcl
 else
-RTL_LIST    ?= rtl/$(DESIGN).f
-FLOW_CONFIG ?= flow/$(DESIGN)/config.tcl
+RTL_LIST    := rtl/$(DESIGN).f
+FLOW_CONFIG := flow/$(DESIGN)/config.tcl
 endif
 
 export FLOW_CONFIG
