@@ -272,8 +272,13 @@ set take_order {forward backward combine output regs input}
 if {[info exists region_order]} {
     set take_order $region_order
 }
+# A level may add the registers that feed a region, with their cones
 foreach name $take_order {
-    set ${name}_insts [take_cone $name [set region_$name]]
+    set patterns [set region_$name]
+    if {[info exists region_${name}_inputs]} {
+        lappend patterns {*}[set region_${name}_inputs]
+    }
+    set ${name}_insts [take_cone $name $patterns]
 }
 
 # A level may close the gaps between regions to widen its arrays

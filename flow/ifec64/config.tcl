@@ -23,6 +23,12 @@ set region_combine  {u_ifec.u_combine.*}
 set region_output   {u_ifec.u_output.*}
 set region_regs     {u_ifec.u_regs.*}
 
+# The forward branch metric registers drive every unit of their array, so
+# they stand in its region, where their fan-out trees are shortest. The
+# backward ones stay free, because in the backward region their input from
+# the west crowded the north edge (17 overflow over the registers).
+set region_forward_inputs {u_ifec.u_forward_branch.*}
+
 # A 64-unit butterfly needs a column of 57 um to match the wire density of the
 # routed 32-unit arrays. Full-height strips leave the arrays only 51 to 53 um
 # of this core, so the input strip holds the north end of the west edge and
@@ -43,8 +49,8 @@ set output_height   60.0
 set array_density   0.52
 set interface_band  {8.0 40.0}
 
-# The input strip takes the control before the output buffer does, so the
-# logic that both read stays beside the control
+# The input strip claims the logic that it shares with the output buffer
+# first, so that no cone pulls a cell across the die
 set region_order    {forward backward combine input output regs}
 
 # -----------------------------------------------------------------------------
