@@ -65,11 +65,11 @@ D64-1  Last forward metrics read before they      high      Boundary 30 from the
 D64-2  Grid placement does not halve the          high      Claim dropped; arrays as columns of    Global route of R10, no overflow in
        butterfly load across an array                       60.5 um with corner strips             either array, congestion map
 D64-3  SLVT by slack takes every loop cell        high      SLVT by stage: state registers and     Vt counts by region and class in R10
-                                                            compare cells up to 12%                (10.2% SLVT at placement)
-D64-4  RVT floor needs the combine RVT            medium    Combine, buffers, channel, control,    Vt counts by region in R10 (40.0% RVT)
+                                                            compare cells up to 12%                (10.4% SLVT at placement)
+D64-4  RVT floor needs the combine RVT            medium    Combine, buffers, channel, control,    Vt counts by region in R10 (39.9% RVT)
                                                             registers and hold buffers RVT
-D64-5  Power reason wrong                         low       Reason corrected: cell count, not      ``make power-estimate`` in R10 (62.0
-                                                            activity                               mW, drop 2.15% and 1.60%)
+D64-5  Power reason wrong                         low       Reason corrected: cell count, not      ``make power-estimate`` in R10 (61.3
+                                                            activity                               mW, drop 1.86% and 1.38%)
 =====  =========================================  ========  =====================================  ======================================
 
 2 Findings
@@ -318,8 +318,8 @@ Every unit and mask of an array has the same gates and wire lengths, so a
 choice by slack would take about 27,900 cells to SLVT, 32% of the block,
 against the cap of 28%. SLVT is chosen by stage: the state registers, and
 the compare and select cells up to 12% of the block in order of slack, with
-the butterflies in LVT. The placed trial of R10 has 10.2% SLVT, and both
-loops close with over 90 ps.
+the butterflies in LVT. The placed trial of R10 has 10.4% SLVT, and both
+loops close with over 80 ps at global route.
 
 2.20 D64-4 RVT floor
 --------------------
@@ -328,7 +328,7 @@ With the arrays and the combine at 85 to 92% of cells, the RVT floor of 30%
 holds only if the combine and the hold buffers stay RVT. The combine, input
 and output buffers, SRAM channel, control, register file and hold buffers
 are RVT, and every placed stage counts cells by region and flavour. The
-placed trial of R10 has 40.0% RVT.
+placed trial of R10 has 39.9% RVT.
 
 2.21 D64-5 Power estimate basis
 -------------------------------

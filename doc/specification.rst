@@ -799,7 +799,7 @@ Codeword period                         31 cycles
 Latency, pair 30 to first output pair   37 cycles (limit 71)
 Backward array idle a codeword          3 cycles at least
 Cells, synthesized                      74,996 (9,927 flip-flops)
-Cells, placed (trial)                   81,909 standard cells without taps
+Cells, placed (trial)                   81,778 standard cells without taps
 Cell ceiling                            174,000
 ======================================  ===============================================
 
@@ -848,9 +848,9 @@ wire away. The pipeline keeps its five stages.
 
 The synthesized netlist has 74,996 cells and 9,927 flip-flops, 10,412.8 um2
 of cells, and 11,136.5 um2 once every flip-flop is counted at the area of
-its scan twin. The arrays and the combine hold 86% of the placed cells. The
+its scan twin. The array and combine regions hold 88% of the placed cells. The
 first synthesis at 64 units, before the change of section 14.2, had 72,419
-cells. The placed trial has 81,909 standard cells without taps, below the
+cells. The placed trial has 81,778 standard cells without taps, below the
 plan's estimate of 87,000 and well inside the ceiling of 174,000.
 
 14.4 Floorplan
@@ -887,7 +887,7 @@ the following table.
 Region             Place                       Size                   Fill
 =================  ==========================  =====================  =======
 Input strip        West edge, north end        6.0 x 80.0 um          42%
-Forward array      South-west corner           60.5 x 86.1 um         52%
+Forward array      South-west corner           60.5 x 86.9 um         52%
 SRAM group         South centre                92.5 x 94.5 um         macros
 Combine            Above the SRAM group        92.4 x 70.7 um         45%
 Registers          North edge, centre          80.0 x 6.0 um          6%
@@ -899,8 +899,11 @@ The forward array stands beside the bank column that it writes, and the
 backward array's whole west side faces the combine, which takes its 2,048
 candidate-sum wires across that edge on M2, M4 and M6. The arrays are
 filled to 52%, and an 8 um band of the backward array along that edge is
-held to 40% of cells, so that these layers keep their tracks. The control
-and the branch metric units are left to the placer. The units of each
+held to 40% of cells, so that these layers keep their tracks. The forward
+branch-metric registers, which drive every unit of their array, stand in the
+forward region, so that their fan-out trees start inside the array. The
+control and the backward branch metric unit are left to the placer. The
+units of each
 array lie along its long side. Pins stand on the edges of ``ifec``, every
 third M7 track is reserved, and there are 16 scan chains, one of them for
 ``aclk``.
@@ -914,8 +917,8 @@ route of the first trial. On the trial core that is 1.065 times the power
 density of ``ifec`` (40.8 mW on 27,329 um2 with a 21.6 um mesh), so the
 pitch is 21.6 / sqrt(1.065) = 20.93 um, 20.88 um on the M9 tracks, which
 keeps the mesh drop near that of ``ifec``. On the placed trial the workload
-draws 62.0 mW with the SRAMs at 3 mW each, and the static drop estimated at
-global route is 2.15% on VDD and 1.60% on VSS, before any clock tree
+draws 61.3 mW with the SRAMs at 3 mW each, and the static drop estimated at
+global route is 1.86% on VDD and 1.38% on VSS, before any clock tree
 (``make power-estimate``, run R10). These are estimates, and the limit of 3%
 a rail is judged by sign-off on the routed block.
 
@@ -945,8 +948,8 @@ both the fan-out and the fan-in of its state registers, and a loop cell that
 reads a net derived only from the mask and half-select registers is a
 butterfly. The layout applies the plan after the scan swap, keeps every
 cell's flavour through sizing, restores the plan after placement repair, and
-stops a stage whose mix breaks it. On the placed trial the block has 10.2%
-SLVT and 40.0% RVT cells, against the limits of 28% and 30%.
+stops a stage whose mix breaks it. On the placed trial the block has 10.4%
+SLVT and 39.9% RVT cells, against the limits of 28% and 30%.
 
 14.7 Timing at placement
 ------------------------
@@ -959,16 +962,17 @@ pins.
 =============================================  ============  ============
 Paths                                          Placement     Global route
 =============================================  ============  ============
-Worst of the block                             -84.1 ps      -51.9 ps
-Forward ACS loop                               +111.0 ps     +99.7 ps
-Backward ACS loop                              +140.0 ps     +100.9 ps
-Forward branch metrics into the state          -84.1 ps      -51.9 ps
+Worst of the block                             +0.8 ps       -0.4 ps
+Forward ACS loop                               +133.4 ps     +117.6 ps
+Backward ACS loop                              +112.6 ps     +81.9 ps
+Forward branch metrics into the state          +137.9 ps     +119.0 ps
 registers
-Backward branch metrics into the state         +27.3 ps      +33.6 ps
+Backward branch metrics into the state         +44.5 ps      +54.5 ps
 registers
 =============================================  ============  ============
 
-The worst paths run from the forward branch-metric registers into the
-forward state registers, through their fan-out across the array. Global
-route reads them with the wires' own layers, and placement with one wire
-model for every net, which makes long nets slower.
+The worst path of the block at global route runs from the combine's tag
+into the read registers of the SRAM channel. Before the forward
+branch-metric registers stood in their array's region, their paths into the
+state registers were the worst of the block, at -84.1 ps at placement and
+-51.9 ps at global route (run R10).

@@ -10,7 +10,7 @@ globally routed trial at the real clock, with ``make DESIGN=ifec64 THREADS=8
 groute`` on the trial outline. Each trial took two to five minutes from
 synthesis to global route, so the floorplan and the RTL were revised from
 the worst paths and the congestion of each trial. The figures below come
-from the build of commit cf97ad4 unless a row names another. Slacks are at
+from the build of commit 57bf45b unless a row names another. Slacks are at
 SS with ideal clocks, 5% OCV and the locked uncertainty, in ps.
 
 1 Function
@@ -35,7 +35,9 @@ the equivalence check proved the two equal register by register
 (``make equiv-netlist``, mode strict).
 
 Mutants and coverage at 64 units (``--only coverage,mutants``, 8.5 minutes
-at 4 threads) passed their bars, with survivors 17, 23 and 99 at 64 units.
+at 4 threads) passed their bars, with survivors 17, 25 and 99 at 64 units
+(23 before the combine change renumbered it), which change no port value
+that the interface defines.
 At 32 units 30 of 30 mutants and 16 of 20 control mutants were caught, with
 99, 102, 104 and 108 surviving as before.
 
@@ -49,7 +51,7 @@ Netlist                                 Cells     Flip-flops
 ======================================  ========  ===========
 First synthesis at 64 units (cfb1ffd)   72,419    8,903
 Synthesis with the combine change       74,996    9,927
-Placed, standard cells without taps     81,909
+Placed, standard cells without taps     81,778
 ======================================  ========  ===========
 
 3 Trials
@@ -70,6 +72,7 @@ and in the backward array.
 6   Combine stage 2 without its max level (RTL)            -128.4      -23.0       12        2
 7   Arrays at 52%, 8 um band at 40%                        -87.4       -48.3       1         0
 8   Band partial only, removed before legal placement      -84.1       -51.9       2         0
+9   Forward branch-metric registers in the forward region  +0.8        -0.4        10        0
 ==  =====================================================  ==========  ==========  ========  ========
 
 Trial 1 kept the full-height strips of ``ifec``. The arrays got columns of
@@ -86,8 +89,15 @@ overflowed by 79 at that edge. The band of trial 4 and the looser arrays of
 trial 7 cleared it. In trials 4 and 5 the worst path ran from the read
 register in the SRAM channel into stage 2 of the combine (-63.9 ps at global
 route, with about 300 ps of wire), which the RTL change of trial 6 removed.
-Trials 5 to 8 leave the branch-metric registers of the forward array into
-its state registers as the worst group.
+Trials 5 to 8 left the branch-metric registers of the forward array into
+its state registers as the worst group: they drive every unit of the array
+through a fan-out tree of five or six repeaters, and the placer had put
+them beside the input strip, so that the tree spanned the whole column.
+Trial 9 puts those registers and their cones in the forward region, where
+the trees start inside the array, and the group gains 170 ps. The same for
+the backward branch-metric registers crowded the north edge, where their
+input from the west crossed the register file (17 overflow there, 7 in the
+backward array), so they stay free.
 
 Four changes were tried and dropped. Read registers in the combine region
 (605 overflow) or in a region at the north end of the channel (309 with
@@ -107,21 +117,20 @@ The worst setup paths of each group at SS are given in the following
 table, from the stage reports ``6_place.acs_groups.rpt`` and
 ``7_groute.acs_groups.rpt``.
 
-==========================  ===============  ==================  ==================
-Group                       Placement        Global route        Worst path, global route
-==========================  ===============  ==================  ==================
-Block                       -84.1            -51.9               forward branch metrics
-Forward ACS loop            +111.0           +99.7               ``metric[78]`` to ``metric[133]``
-Backward ACS loop           +140.0           +100.9              ``metric[199]`` to ``metric[246]``
-Forward branch metrics      -84.1            -51.9               ``source_half[2]`` to ``metric[64]``
-Backward branch metrics     +27.3            +33.6               ``mask[3]`` to ``metric[436]``
-==========================  ===============  ==================  ==================
+==========================  =========  ============  ========================================
+Group                       Placement  Global route  Worst path, global route
+==========================  =========  ============  ========================================
+Block                       +0.8       -0.4          ``u_combine.tag_slot[0]`` to
+                                                     ``u_store.g_full_read.rebased[440]``
+Forward ACS loop            +133.4     +117.6        ``metric[441]`` to ``metric[183]``
+Backward ACS loop           +112.6     +81.9         ``metric[280]`` to ``metric[51]``
+Forward branch metrics      +137.9     +119.0        ``source_half[0]`` to ``metric[353]``
+Backward branch metrics     +44.5      +54.5         ``mask[0]`` to ``metric[387]``
+==========================  =========  ============  ========================================
 
-The forward branch-metric registers drive every unit of the array through a
-fan-out tree of five or six repeaters, and the tree's long wires take most
-of the path. Placement reads them about 30 ps slower than global route,
-because it models every wire on the lower layers. The target of -60 ps is
-met at global route and missed by 24 ps at placement.
+The target of -60 ps is met at placement and at global route. The worst
+path of the block at global route runs from the combine's tag register to
+the read registers in the SRAM channel, whose bank select it drives.
 
 5 Congestion
 ============
@@ -131,20 +140,21 @@ Global route uses the layers given in the following table.
 =====  =========  ======  ========
 Layer  Direction  Usage   Overflow
 =====  =========  ======  ========
-M2     H          24.4%   0
+M2     H          23.9%   4
 M3     V          32.4%   0
-M4     H          42.3%   0
-M5     V          26.1%   0
-M6     H          34.9%   2
-M7     V          15.1%   0
+M4     H          41.4%   4
+M5     V          26.0%   0
+M6     H          32.9%   2
+M7     V          13.6%   0
 =====  =========  ======  ========
 
 ``make check-overflow`` counts the overflow by region: none in either array,
-the combine, the strips or the registers, and 2 outside every region, in
-the SRAM channel beside the pins of the lower west SRAM. The congestion map below shows each
-global-route cell by the fuller of its directions (blue empty, red at
-capacity, white over), with the regions and SRAMs outlined. The SRAMs read
-red because only M5 to M7 cross them.
+the combine or the strips, 7 over the east end of the register file on the
+north edge, and 3 outside every region, in the SRAM channel beside the pins
+of the upper west SRAM. The
+congestion map below shows each global-route cell by the fuller of its
+directions (blue empty, red at capacity, white over), with the regions and
+SRAMs outlined. The SRAMs read red because only M5 to M7 cross them.
 
 .. image:: R10_ifec64_congestion.png
    :width: 600
@@ -163,23 +173,24 @@ The layout picture shows the placed trial with its cells coloured by region.
 
 .. code-block:: text
 
-   Internal               28.961
-   Switching              20.402
+   Internal               28.748
+   Switching              19.914
    Leakage                 0.634
    SRAM allowance         12.000   4 SRAMs at 3.0 mW
-   Total                  61.996
+   Total                  61.297
    IR drop                    mV        %  limit %
-   VDD                     15.07    2.153      3.0
-   VSS                     11.19    1.599      3.0
+   VDD                     13.03    1.862      3.0
+   VSS                      9.63    1.375      3.0
 
 On release 1.1 the same script read 39.1 mW at global route and 41.1 mW on
 the final layout, against sign-off's 40.8 mW, so the derivative should draw
-about 65 mW once its clock tree is built. Its drop at global route lies
+about 64 mW once its clock tree is built. Its drop at global route lies
 below sign-off's on the routed block, by 1.29 times on VDD and 1.53 on VSS
 on ifec, mostly because the clock buffers are not yet placed. Scaled by
-those ratios, the routed derivative would drop about 2.8% on VDD and 2.4%
-on VSS, inside the 3% limit with little to spare. The worst drop sits at the
-north end of the forward array. The first figure, 60.0 mW on an earlier
+those ratios, the routed derivative would drop about 2.4% on VDD and 2.1%
+on VSS, inside the 3% limit. The worst drop sits at the south end of the
+backward array; on trial 8 it sat at the north end of the forward array
+(2.15% and 1.60% at global route). The first figure, 60.0 mW on an earlier
 trial's database, set the mesh pitch at 20.88 um.
 
 7 Threshold voltage
@@ -191,15 +202,15 @@ following table (``6_place.vt.rpt``).
 ========  =======  =======  ======  =======
 Region    RVT      LVT      SLVT    Total
 ========  =======  =======  ======  =======
-input     1,176    1        0       1,177
-output    2,369    0        0       2,369
-regs      225      0        0       225
-forward   2        19,660   2,742   22,404
-backward  3,620    18,792   5,644   28,056
-combine   20,362   2        0       20,364
-none      5,026    2,288    0       7,314
-Total     32,780   40,743   8,386   81,909
-Share     40.0%    49.7%    10.2%
+input     1,167    0        0       1,167
+output    2,344    0        0       2,344
+regs      224      0        0       224
+forward   90       21,559   1,866   23,515
+backward  3,619    17,809   6,640   28,068
+combine   20,157   0        0       20,157
+none      5,006    1,297    0       6,303
+Total     32,607   40,665   8,506   81,778
+Share     39.9%    49.7%    10.4%
 ========  =======  =======  ======  =======
 
 The array cells by class are given in the following table.
@@ -208,16 +219,19 @@ The array cells by class are given in the following table.
 Class               RVT     LVT      SLVT
 ==================  ======  =======  ======
 forward state       0       0        512
-forward butterfly   0       10,892   0
-forward compare     0       8,672    2,230
+forward butterfly   0       10,887   0
+forward compare     0       9,518    1,354
 backward state      0       0        512
-backward butterfly  0       10,309   0
-backward compare    0       6,419    5,132
+backward butterfly  0       10,265   0
+backward compare    0       5,399    6,128
 ==================  ======  =======  ======
 
-The loops close with about 100 ps at 10.2% SLVT and 40.0% RVT, well within
+The loops close with over 80 ps at 10.4% SLVT and 39.9% RVT, well within
 the limits of 28% and 30%. The RVT cells of the backward region are its
-candidate registers and their logic, which the plan leaves as synthesized.
+candidate registers and their logic, which the plan leaves as synthesized,
+and those of the forward region its branch-metric registers. The compare
+cells take SLVT in order of slack up to the 12% target, so the array with
+the tighter loop, here the backward one, takes most of it.
 
 8 Checks
 ========

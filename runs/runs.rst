@@ -23,6 +23,6 @@ R06  leakage ECO sign-off PASS   dabfb11  +15.2  0       +7.9   0         0     
 R07  clean make signoff, PASS    c7342f2  +15.2  0       +7.9   0         0      6,820 um2
 R08  release 1.0, PASS           53dec5c  +15.2  0       +7.9   0         0      6,820 um2
 R09  release 1.1, PASS           2d3640f  +15.2  0       +7.6   0         0      6,820 um2
-R10  ifec64 trial, global route  cf97ad4  -51.9  -2,994  n/a    2         n/a    11,859 um2
+R10  ifec64 trial, global route  57bf45b  -0.4   -0.4    n/a    10        n/a    11,852 um2
 R11  ifec at the head, PASS      a31af01  +15.2  0       +7.6   0         0      6,820 um2
 ===  ==========================  =======  =====  ======  =====  ========  =====  ==========
