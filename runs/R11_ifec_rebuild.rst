@@ -64,8 +64,8 @@ stands at the head.
 
 Later commits changed the placement stage (partial blockages, which
 ``ifec`` has none of, go before repair), the global-route stage (a report
-of cell usage) and the Makefile. At commit 4b23780 a fresh build of ``ifec``
-through global route gave ``1_synth.v``, ``6_place.odb``, ``6_place.def``
+of cell usage) and the Makefile. At commits 4b23780 and 57bf45b a fresh
+build of ``ifec`` through global route gave ``1_synth.v``, ``6_place.odb``, ``6_place.def``
 and ``7_groute.def`` byte-identical to release 1.1's, and the stages after
 placement read only ``6_place.odb`` and scripts unchanged since a31af01.
 
