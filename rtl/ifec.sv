@@ -358,6 +358,8 @@ module ifec #(
     .load_high      (load_high),
     .load_bypass    (load_bypass),
     .load_bank      (load_bank),
+    .section_first  (section_first),
+    .section_slot   (section_slot),
     .read_metric    (read_metric)
   );
 

@@ -42,6 +42,23 @@ module ifec_combine #(
     return (left >= right) ? left : right;
   endfunction
 
+  // The largest of four from six comparisons side by side: two max levels
+  // for the delay of about one comparison and two mux levels. Only the
+  // 64-unit stage 3 uses it, where three levels in a row did not fit a cycle.
+  function automatic logic [7:0] largest4(logic signed [7:0] a, logic signed [7:0] b,
+                                          logic signed [7:0] c, logic signed [7:0] d);
+    logic a_b, c_d, a_c, a_d, b_c, b_d, pair_ab;
+    a_b = a >= b;
+    c_d = c >= d;
+    a_c = a >= c;
+    a_d = a >= d;
+    b_c = b >= c;
+    b_d = b >= d;
+    // The larger of a and b is at least the larger of c and d
+    pair_ab = a_b ? (c_d ? a_c : a_d) : (c_d ? b_c : b_d);
+    return pair_ab ? (a_b ? a : b) : (c_d ? c : d);
+  endfunction
+
   // --------------------------------------------------------------------------
   // Tags
   // --------------------------------------------------------------------------
@@ -124,7 +141,7 @@ module ifec_combine #(
   end
 
   // --------------------------------------------------------------------------
-  // Stage 3: two max levels, three at 64 units
+  // Stage 3: two max levels, three at 64 units (the first two side by side)
   // --------------------------------------------------------------------------
 
   logic [ACS_UNITS/8-1:0][GROUPS-1:0][7:0] stage3;
@@ -157,10 +174,10 @@ module ifec_combine #(
     always_ff @(posedge clk) begin
       for (int octet = 0; octet < ACS_UNITS / 8; octet++) begin
         for (int group = 0; group < GROUPS; group++) begin
-          stage3[octet][group] <= larger(larger(larger(stage2[8*octet][group],   stage2[8*octet+1][group]),
-                                                larger(stage2[8*octet+2][group], stage2[8*octet+3][group])),
-                                         larger(larger(stage2[8*octet+4][group], stage2[8*octet+5][group]),
-                                                larger(stage2[8*octet+6][group], stage2[8*octet+7][group])));
+          stage3[octet][group] <= larger(largest4(stage2[8*octet][group],   stage2[8*octet+1][group],
+                                                  stage2[8*octet+2][group], stage2[8*octet+3][group]),
+                                         largest4(stage2[8*octet+4][group], stage2[8*octet+5][group],
+                                                  stage2[8*octet+6][group], stage2[8*octet+7][group]));
         end
       end
     end

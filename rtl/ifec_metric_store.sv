@@ -20,9 +20,15 @@ module ifec_metric_store #(
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic                       load_valid,
   input  logic                       load_high,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                       load_bypass,
   input  logic                       load_bank,
+  /* verilator lint_on UNUSEDSIGNAL */
+  // The selects' next values, one cycle ahead of load_bypass and load_bank.
+  // Only the 64-unit read register takes them (copies by quarter).
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                       section_first,
+  input  logic                       section_slot,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [ACS_UNITS-1:0][6:0]  read_metric
 );
 
@@ -146,15 +152,40 @@ module ifec_metric_store #(
 
   end else begin : g_full_read
 
-    logic [63:0][6:0] source;
-    logic [63:1][6:0] rebased;
+    // The bank and bypass selects reach every one of the 448 read bits, and
+    // the read register lies along the SRAM channel. Each quarter of the word
+    // (16 states, the low or high half of one SRAM's word) has its own copy
+    // of both select registers and its own mux for state 0, so that each copy
+    // drives 119 mux bits next to the registers it feeds. A copy loads what
+    // the combine's tag_first and tag_slot[0] load, on the same edge.
+    localparam int QUARTERS = 4;
 
-    assign source = load_bypass ? write_metric
-                                : {read_data[load_bank][1][223:0], read_data[load_bank][0][223:0]};
+    logic [QUARTERS-1:0]            select_bypass;
+    logic [QUARTERS-1:0]            select_bank;
+    logic [QUARTERS-1:0][15:0][6:0] source;
+    logic [QUARTERS-1:0][6:0]       base;
+    logic [63:1][6:0]               rebased;
+
+    always_ff @(posedge clk) begin
+      select_bypass <= {QUARTERS{section_first}};
+      select_bank   <= {QUARTERS{section_slot}};
+    end
+
+    for (genvar quarter = 0; quarter < QUARTERS; quarter++) begin : g_quarter
+      localparam int HALF  = quarter / 2;
+      localparam int FIRST = (quarter % 2) * 16;
+
+      assign source[quarter] = select_bypass[quarter]
+                             ? write_metric[HALF][FIRST +: 16]
+                             : read_data[select_bank[quarter]][HALF][FIRST*7 +: 112];
+      assign base[quarter]   = select_bypass[quarter]
+                             ? write_metric[0][0]
+                             : read_data[select_bank[quarter]][0][6:0];
+    end
 
     always_ff @(posedge clk) begin
       for (int state = 1; state < 64; state++) begin
-        rebased[state] <= source[state] - source[0];
+        rebased[state] <= source[state / 16][state % 16] - base[state / 16];
       end
     end
 
