@@ -5,8 +5,12 @@
 
 root=$(dirname "$(readlink -f "$0")")/..
 source=$(readlink -f "${1:-$root/rtl/files.f}")
-build=$(readlink -f "${BUILD:-$root/build/ifec}")
+top=${RESET_TOP:-ifec}
 stdcell=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+
+# The build folder may not exist yet, and readlink -f would then give an
+# empty path and put the work folder at the root of the file system
+build=$(readlink -m "${BUILD:-$root/build/ifec}")
 work=$build/reset_x
 
 if [ ! -r "$source" ] || [ ! -d "$stdcell" ]; then
@@ -45,12 +49,14 @@ esac
 # Run
 # -----------------------------------------------------------------------------
 
-timeout 1800 tools/simulate.sh ifec_reset_x_tb "$work/files.f" > "$work/reset_x.log" 2>&1
+# The bench takes the level's top from IFEC_RESET_TOP and its size from that
+timeout 1800 tools/simulate.sh ifec_reset_x_tb "$work/files.f" "+define+IFEC_RESET_TOP=$top" \
+  > "$work/reset_x.log" 2>&1
 status=$?
 
 grep -i -e '^reset_x:' -e 'error' -e 'fatal' "$work/reset_x.log" || tail -5 "$work/reset_x.log"
 if [ $status -ne 0 ] || ! grep -q '^reset_x: PASS' "$work/reset_x.log"; then
-    echo "reset_sim: FAIL ($source, exit $status)"
+    echo "reset_sim: FAIL ($top, $source, exit $status)"
     exit 1
 fi
-echo "reset_sim: PASS ($source)"
+echo "reset_sim: PASS ($top, $source)"
