@@ -212,12 +212,12 @@ LEF_DEF       ?= $(BUILD)/11_final.def
 check-scan-shift:
 	tclsh scripts/scan_shift_sim.tcl $(SCAN_NETLIST) $(BUILD)/scan_chains.txt
 
-# Four-state reset of the RTL and of a netlist
+# Four-state reset of the RTL and of a netlist, with the level's top
 check-reset-rtl:
-	BUILD=$(BUILD) tools/reset_sim.sh rtl/files.f
+	BUILD=$(BUILD) RESET_TOP=$(DESIGN) tools/reset_sim.sh $(RTL_LIST)
 
 check-reset-netlist:
-	BUILD=$(BUILD) tools/reset_sim.sh $(RESET_NETLIST)
+	BUILD=$(BUILD) RESET_TOP=$(DESIGN) tools/reset_sim.sh $(RESET_NETLIST)
 
 # Threshold-voltage shares of a netlist
 check-vt-mix:

@@ -2,7 +2,12 @@
 # clock_skew.tcl: clock skew and insertion delay at SS and FF
 # =============================================================================
 
-source flow/config.tcl
+# The level's settings
+if {[info exists ::env(FLOW_CONFIG)]} {
+    source $::env(FLOW_CONFIG)
+} else {
+    source flow/config.tcl
+}
 
 # Skew over each kind of sink at each corner within 5% of the clk period, and
 # the two trees' mean register arrivals within 30 ps, because aclk and clk
@@ -14,11 +19,17 @@ set clock_balance_limit 30.0
 # registers, in ps, at SS and FF (specification, section 10). A later pin
 # loses write hold and read setup; an earlier one loses write setup and read
 # hold, counted without the SRAM's typical-only clock-to-output.
-set sram_offset_windows {
-    u_store.u_bank0_high.u_macro {ss {-105 46} ff {-51 -17}}
-    u_store.u_bank0_low.u_macro  {ss {-62 77}  ff {-32 8}}
-    u_store.u_bank1_high.u_macro {ss {-90 62}  ff {-44 -7}}
-    u_store.u_bank1_low.u_macro  {ss {-82 80}  ff {-43 9}}
+# These are the windows of ifec. A derivative level keeps its own in
+# flow/LEVEL/sram_windows.tcl, outside the settings that the stages read.
+if {[file exists flow/$design/sram_windows.tcl]} {
+    source flow/$design/sram_windows.tcl
+} else {
+    set sram_offset_windows {
+        u_store.u_bank0_high.u_macro {ss {-105 46} ff {-51 -17}}
+        u_store.u_bank0_low.u_macro  {ss {-62 77}  ff {-32 8}}
+        u_store.u_bank1_high.u_macro {ss {-90 62}  ff {-44 -7}}
+        u_store.u_bank1_low.u_macro  {ss {-82 80}  ff {-43 9}}
+    }
 }
 
 define_corners {*}$corners

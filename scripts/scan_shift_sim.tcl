@@ -61,8 +61,10 @@ foreach suffix {R L SL} {
 # -----------------------------------------------------------------------------
 
 set file [open $netlist r]
-set macros [lsort -unique [regexp -all -inline {\mfakeram\w+} [read $file]]]
+set netlist_text [read $file]
 close $file
+
+set macros [lsort -unique [regexp -all -inline {\mfakeram\w+} $netlist_text]]
 foreach macro $macros {
     set found [glob -nocomplain [file join $platform verilog $macro.sv] [file join $platform verilog $macro.v]]
     if {[llength $found] == 0} {
@@ -73,17 +75,43 @@ foreach macro $macros {
 }
 
 # -----------------------------------------------------------------------------
+# Bench
+# -----------------------------------------------------------------------------
+
+# The bench instantiates ifec. A level with another top module, which has the
+# same scan ports, gets a copy of the bench that instantiates that module.
+set modules [regexp -all -inline -line {^\s*module\s+\\?(\S+?)\s*\(} $netlist_text]
+set modules [lmap {line name} $modules {set name}]
+if {[llength $modules] != 1} {
+    puts stderr "scan_shift_sim: [llength $modules] modules in $netlist, one flat top expected"
+    exit 2
+}
+set top [lindex $modules 0]
+
+set file [open [file join $root scripts scan_shift_tb.sv] r]
+set bench_text [read $file]
+close $file
+if {[regsub {\mifec(\s+dut\s*\()} $bench_text "$top\\1" bench_text] != 1} {
+    puts stderr "scan_shift_sim: no ifec instance in scripts/scan_shift_tb.sv"
+    exit 2
+}
+set bench [file join $work scan_shift_tb.sv]
+set file [open $bench w]
+puts -nonewline $file $bench_text
+close $file
+
+# -----------------------------------------------------------------------------
 # Run
 # -----------------------------------------------------------------------------
 
 set filelist [file join $work files.f]
 set file [open $filelist w]
-puts $file [join [concat $models [list $netlist [file join $root scripts scan_shift_tb.sv]]] "\n"]
+puts $file [join [concat $models [list $netlist $bench]] "\n"]
 close $file
 
 set simulate [file join $root tools simulate.sh]
 if {[catch {exec $simulate scan_shift_tb $filelist +scan_report=$report >@ stdout 2>@ stderr}]} {
-    puts stderr "scan_shift_sim: FAIL ($netlist)"
+    puts stderr "scan_shift_sim: FAIL ($top, $netlist)"
     exit 1
 }
-puts "scan_shift_sim: PASS ($netlist)"
+puts "scan_shift_sim: PASS ($top, $netlist)"

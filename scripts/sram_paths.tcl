@@ -15,7 +15,11 @@
 #
 # It reports and checks nothing; the clock skew check holds the windows.
 
-source flow/config.tcl
+if {[info exists ::env(FLOW_CONFIG)]} {
+    source $::env(FLOW_CONFIG)
+} else {
+    source flow/config.tcl
+}
 
 define_corners {*}$corners
 read_lef $tech_lef
@@ -30,7 +34,8 @@ foreach lib $fast_libs {
 }
 read_def $::env(DEF)
 set ::clock_tree_built 1
-read_sdc $sdc_file
+# Mode func as sign-off reads it
+read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 foreach corner $corners {
     read_spef -corner $corner $::env(SPEF)

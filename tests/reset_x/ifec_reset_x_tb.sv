@@ -4,6 +4,16 @@
 
 `timescale 1ns / 1ps
 
+// The level's top module. Each level has the ports of ifec, and a top with
+// no entry below stops the build on an undefined macro.
+`ifndef IFEC_RESET_TOP
+`define IFEC_RESET_TOP ifec
+`endif
+
+`define IFEC_RESET_UNITS_ifec   32
+`define IFEC_RESET_UNITS_ifec64 64
+`define IFEC_RESET_UNITS(top) `IFEC_RESET_UNITS_``top
+
 module ifec_reset_x_tb;
 
   localparam realtime PERIOD       = 10ns;
@@ -12,8 +22,19 @@ module ifec_reset_x_tb;
   localparam int      PAIRS        = 31;
   localparam int      OUTPUT_PAIRS = 28;
   localparam int      STRAY_PAIRS  = 40;
-  localparam int      DRAIN_CYCLES = 120;
   localparam int      TIME_LIMIT   = 1000;
+
+  // A section takes two cycles at 32 units and one at 64. The latency from
+  // pair 30 to the first output pair is then 65 or 37 cycles.
+  localparam int      ACS_UNITS      = `IFEC_RESET_UNITS(`IFEC_RESET_TOP);
+  localparam int      SECTION_CYCLES = 64 / ACS_UNITS;
+  localparam int      PAIR_SPACING   = SECTION_CYCLES;
+  localparam int      LATENCY        = 9 + 28 * SECTION_CYCLES;
+
+  // Up to the last output pair, then a margin in which any extra output pair
+  // is still counted
+  localparam int      DRAIN_MARGIN   = 28;
+  localparam int      DRAIN_CYCLES   = LATENCY + OUTPUT_PAIRS - 1 + DRAIN_MARGIN;
 
   // ---------------------------------------------------------------------------
   // Design
@@ -55,7 +76,7 @@ module ifec_reset_x_tb;
   wire  [1:0]  axi_rresp;
   wire  [15:0] scan_out;
 
-  ifec dut (
+  `IFEC_RESET_TOP dut (
     .clk         (clk),
     .rst_n       (rst_n),
     .in_valid    (in_valid),
@@ -189,8 +210,8 @@ module ifec_reset_x_tb;
 
   // A register of the codeword control that misses its reset shows only once
   // pairs arrive, so the reset is followed by pairs with no codeword open,
-  // which must be ignored, and by one whole codeword. Pairs are two cycles
-  // apart, the closest spacing at 32 units.
+  // which must be ignored, and by one whole codeword. Pairs come at the
+  // closest spacing, two cycles apart at 32 units and in every cycle at 64.
   task automatic send_pair(input logic start, input logic [3:0] llr0, input logic [3:0] llr1);
     in_valid = 1'b1;
     in_start = start;
@@ -201,7 +222,7 @@ module ifec_reset_x_tb;
     in_start = 1'bx;
     in_llr0  = 'x;
     in_llr1  = 'x;
-    @(negedge clk);
+    repeat (PAIR_SPACING - 1) @(negedge clk);
   endtask
 
   // ---------------------------------------------------------------------------
