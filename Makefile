@@ -21,6 +21,9 @@ RTL_LIST    := rtl/$(DESIGN).f
 FLOW_CONFIG := flow/$(DESIGN)/config.tcl
 endif
 
+# Layout constraints: a level's own file, where it has one, sources func.sdc
+LAYOUT_SDC := constraints/func.sdc $(wildcard constraints/$(DESIGN)_layout.sdc)
+
 export FLOW_CONFIG
 
 .DEFAULT_GOAL := groute
@@ -49,8 +52,7 @@ $(BUILD)/%.hash: FORCE
 # -----------------------------------------------------------------------------
 
 LAYOUT_COMMON = flow/config.tcl $(filter-out flow/config.tcl,$(FLOW_CONFIG)) flow/common.tcl \
-                flow/path_groups.tcl flow/vt_plan.tcl $(sdc_file) $(LAYOUT_TOOL_FILES)
-sdc_file      = constraints/func.sdc
+                flow/path_groups.tcl flow/vt_plan.tcl $(LAYOUT_SDC) $(LAYOUT_TOOL_FILES)
 
 STAGE_INPUTS_2_floorplan = $(LAYOUT_COMMON) flow/2_floorplan.tcl flow/pdn.tcl $(BUILD)/1_synth.v
 STAGE_INPUTS_3_scan      = $(LAYOUT_COMMON) flow/3_scan.tcl $(wildcard flow/scan_swap.tcl) $(BUILD)/2_floorplan.odb
@@ -97,7 +99,7 @@ $(BUILD)/klayout.lyt: $(ASAP7)/KLayout/asap7.lyt
 # The kit has no layout for the SRAM, so its cell is left empty as a black box
 $(BUILD)/11_final.gds $(BUILD)/13_leakage.gds $(BUILD)/15_scan_enable.gds: $(BUILD)/%.gds: $(BUILD)/%.def $(BUILD)/klayout.lyt
 	cd $(BUILD) && GDS_ALLOW_EMPTY='fakeram7_64x256' klayout -zz \
-	  -rd design_name=ifec -rd in_def=$*.def -rd in_files="$(KIT_GDS)" \
+	  -rd design_name=$(DESIGN) -rd in_def=$*.def -rd in_files="$(KIT_GDS)" \
 	  -rd seal_file= -rd layer_map= -rd tech_file=klayout.lyt -rd out_file=$*.gds \
 	  -r $(FLOW_HOME)/util/def2stream.py > logs/$*_gds.log 2>&1 \
 	  || { tail -20 logs/$*_gds.log; rm -f $*.gds; exit 1; }
@@ -284,6 +286,12 @@ sram-paths:
 	  > $(BUILD)/logs/sram_paths.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/sram_paths.log; exit 1; }
 	@sed -n '/^SRAM paths/,$$p' $(BUILD)/logs/sram_paths.log | tee $(REPORTS)/sram_paths_$(basename $(notdir $(SRAM_DEF))).txt
+
+# A derivative level's SRAM clock offset windows, written from the SRAM path
+# report of the database named by SRAM_DEF and SRAM_SPEF (make sram-paths)
+sram-windows:
+	python3 scripts/sram_windows.py $(REPORTS)/sram_paths_$(basename $(notdir $(SRAM_DEF))).txt \
+	  flow/$(DESIGN)/sram_windows.tcl --source "$(SRAM_DEF) with $(SRAM_SPEF)"
 
 # Workload power and static IR drop of a stage before sign-off, from the
 # activity of the stage netlist on the workload run (a trial's first power

@@ -28,10 +28,14 @@ report_corner_timing 10_eco_before
 # Repair rounds
 # -----------------------------------------------------------------------------
 
+# A level may ask for hold above a floor, not only above zero, on the
+# extracted parasitics
+set hold_floor [expr {[info exists eco_hold_floor] ? $eco_hold_floor : 0.0}]
+
 set edited 0
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     lassign [worst_slacks] setup_slack hold_slack
-    if {$setup_slack >= 0 && $hold_slack >= 0} {
+    if {$setup_slack >= 0 && $hold_slack >= $hold_floor} {
         break
     }
     puts [format "ECO round %d: setup %.1f ps, hold %.1f ps" $round $setup_slack $hold_slack]
@@ -44,11 +48,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
     global_route -start_incremental
     if {$setup_slack < 0} {
-        repair_timing -setup -setup_margin $setup_margin
+        repair_timing -setup -setup_margin $setup_margin {*}[setup_repair_options]
     }
     unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_timing -hold -hold_margin $eco_hold_margin {*}[hold_repair_options]
     set_dont_use $hold_cells
+    vt_plan_after_repair 10_eco_round$round
+    adopt_new_cells $before
 
     # Unchanged cells are locked, so that legalizing moves only new and
     # resized ones and leaves the rest of the routing in place
@@ -110,6 +116,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
 report_corner_timing 10_eco
 report_stage_timing 10_eco
+vt_plan_report 10_eco
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # With nothing to repair the stage passes its input on

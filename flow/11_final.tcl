@@ -56,5 +56,7 @@ puts "tap cells kept: $taps"
 # Views
 # -----------------------------------------------------------------------------
 
+vt_plan_report 11_final
+
 save_stage 11_final 1
 write_verilog -remove_cells [concat $fill_cells $tap_master] $build/11_final.v

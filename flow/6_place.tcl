@@ -22,7 +22,7 @@ buffer_ports -inputs -outputs
 
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}[setup_repair_options]
 
 # -----------------------------------------------------------------------------
 # Legal placement
@@ -32,15 +32,8 @@ detailed_placement
 improve_placement
 check_placement -verbose
 
-# Repair keeps each cell's flavour, but its new cells take their neighbours'
-if {[info exists vt_plan] && $vt_plan} {
-    source flow/vt_plan.tcl
-    vt_plan_restore
-    vt_plan_count $build/reports/6_place.vt.rpt
-    if {[vt_plan_check] > 0} {
-        error "the threshold-voltage plan does not hold after repair"
-    }
-}
+# New cells of the repair take their neighbours' flavour
+vt_plan_after_repair 6_place
 
 # -----------------------------------------------------------------------------
 # Reports

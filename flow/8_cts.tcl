@@ -7,6 +7,7 @@ open_stage_corners 6_place
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+set placed_cells [cell_names]
 
 # -----------------------------------------------------------------------------
 # SRAM clock pins
@@ -34,11 +35,26 @@ set_wire_rc -clock -layer $clock_layer
 set_max_transition -clock_path $clock_max_slew [all_clocks]
 estimate_parasitics -placement
 
+# Legal placement keeps cells that belong to no region out of every region,
+# so the tree builder would put the leaf buffers of an array outside it. Where
+# the level asks for it, the regions are lifted while the trees are built and
+# the new cells then join the region of their registers.
+set lifted {}
+if {[info exists adopt_new_cells] && $adopt_new_cells} {
+    set lifted [lift_regions]
+}
+
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_enable -balance_levels {*}$cts_args
 
+if {[llength $lifted]} {
+    restore_regions $lifted
+    adopt_new_cells $placed_cells
+    detailed_placement
+}
+
 # -----------------------------------------------------------------------------
-# SRAM clock pins on the register tree
+# Tree cells
 # -----------------------------------------------------------------------------
 
 proc is_repeater {inst} {
@@ -63,6 +79,128 @@ proc repeater_output {inst} {
     }
     return NULL
 }
+
+# -----------------------------------------------------------------------------
+# Gated branches
+# -----------------------------------------------------------------------------
+
+# Register clock pins below a clock net, through the repeaters of the tree
+proc registers_below {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend pins {*}[registers_below [$output getNet]]
+            }
+        }
+    }
+    return $pins
+}
+
+# Earliest and latest rising clk arrival over register clock pins
+proc arrival_range {pins corner} {
+    set low  1e9
+    set high -1e9
+    foreach pin $pins {
+        with_output_to_variable text {report_arrival -scene $corner -digits 3 [get_pins $pin]}
+        if {[regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+            set low  [expr {min($low, $late)}]
+            set high [expr {max($high, $late)}]
+        }
+    }
+    return [list $low $high]
+}
+
+# The tree builder balances the branches behind clock gates coarsely: on
+# ifec64 the registers behind the array gates came up to 60 ps after the rest
+# of the tree at SS. Where a level sets a limit, the clock pin of each gate
+# with a large branch moves one level up the tree at a time while its latest
+# register comes after the latest ungated one, and a move that puts its
+# earliest register more than the limit before the earliest ungated one is
+# taken back.
+if {[info exists gate_lift_limit]} {
+    set_built_clocks
+    set_wire_rc -clock -layer $clock_layer
+    estimate_parasitics -placement
+    set corner [lindex $corners 0]
+
+    set branches {}
+    set gated_pins [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set pins [registers_below [[$inst findITerm GCLK] getNet]]
+        foreach pin $pins {
+            dict set gated_pins $pin 1
+        }
+        if {[llength $pins] >= $gate_lift_branch} {
+            lappend branches [list $inst $pins]
+        }
+    }
+    set ungated {}
+    foreach pin [all_registers -clock clk -clock_pins] {
+        set inst [[$block findInst [get_full_name [$pin instance]]] getName]
+        set name "$inst/[get_name $pin]"
+        if {![dict exists $gated_pins $name] && ![[[$block findInst $inst] getMaster] isBlock]} {
+            lappend ungated $name
+        }
+    }
+    lassign [arrival_range $ungated $corner] tree_low tree_high
+    puts [format "ungated registers: %d, clk at SS %.1f to %.1f ps" [llength $ungated] $tree_low $tree_high]
+
+    foreach branch $branches {
+        lassign $branch inst pins
+        set clock_pin [$inst findITerm CLK]
+        for {set lift 0} {$lift < 3} {incr lift} {
+            lassign [arrival_range $pins $corner] low high
+            if {$high <= $tree_high} {
+                break
+            }
+            set driver [net_driver [$clock_pin getNet]]
+            if {$driver eq "NULL" || ![is_repeater $driver]} {
+                break
+            }
+            set from [$clock_pin getNet]
+            set to NULL
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    set to [$iterm getNet]
+                }
+            }
+            if {$to eq "NULL"} {
+                break
+            }
+            $clock_pin disconnect
+            $clock_pin connect $to
+            estimate_parasitics -placement
+            lassign [arrival_range $pins $corner] new_low new_high
+            if {$new_low < $tree_low - $gate_lift_limit} {
+                $clock_pin disconnect
+                $clock_pin connect $from
+                estimate_parasitics -placement
+                puts [format "gate %s: %d registers at %.1f to %.1f ps, one level up %.1f to %.1f ps, kept" \
+                    [$inst getName] [llength $pins] $low $high $new_low $new_high]
+                break
+            }
+            puts [format "gate %s: %d registers at %.1f to %.1f ps, moved from %s to %s, now %.1f to %.1f ps" \
+                [$inst getName] [llength $pins] $low $high [$from getName] [$to getName] $new_low $new_high]
+        }
+    }
+}
+
+# -----------------------------------------------------------------------------
+# SRAM clock pins on the register tree
+# -----------------------------------------------------------------------------
 
 # Each leaf of the ungated tree that clocks registers, as the list of nets
 # from the root down to it
@@ -147,6 +285,9 @@ set targets [dict create]
 foreach corner $corners {
     dict set targets $corner [mean_clock_arrival clk $corner]
 }
+# A level may have aclk stop short of clk by a lead, where the routed trees
+# were seen to part from the placement estimate
+set lead [expr {[info exists aclk_lead] ? $aclk_lead : 0.0}]
 set before [arrival_gap $targets]
 set previous {}
 set step 0.0
@@ -155,7 +296,7 @@ for {set added 0} {$added < $balance_limit} {incr added} {
     if {$previous ne ""} {
         set step [expr {$previous - $gap}]
     }
-    if {$gap <= 0 || $gap < $step / 2} {
+    if {$gap <= $lead || $gap - $lead < $step / 2} {
         break
     }
     insert_buffer -buffer_cell $delay_buffer -net [get_nets aclk] \
@@ -185,14 +326,18 @@ set_built_clocks
 set_max_transition -clock_path $clock_max_slew [all_clocks]
 estimate_parasitics -placement
 
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}[setup_repair_options]
 
 # Delay cells are barred for synthesis and placement, but they take far less
 # area than buffer chains on the SRAM inputs
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
 set_dont_use $hold_cells
 
+# Clock and hold buffers stay off SLVT, and new cells take the plan's flavour
+vt_plan_after_repair 8_cts
+
+adopt_new_cells $placed_cells
 detailed_placement
 check_placement -verbose
 

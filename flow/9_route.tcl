@@ -43,14 +43,17 @@ report_corner_timing 9_route_global
 lassign [worst_slacks] setup_slack hold_slack
 if {$setup_slack < $setup_margin || $hold_slack < $hold_margin} {
     puts [format "repair after global route: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
+    set routed_cells [cell_names]
     global_route -start_incremental
     repair_design
     if {$setup_slack < $setup_margin} {
-        repair_timing -setup -setup_margin $setup_margin
+        repair_timing -setup -setup_margin $setup_margin {*}[setup_repair_options]
     }
     unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
     set_dont_use $hold_cells
+    vt_plan_after_repair 9_route_repair
+    adopt_new_cells $routed_cells
     detailed_placement
     global_route -end_incremental -congestion_report_file $build/reports/9_route.congestion_repair.rpt
     estimate_parasitics -global_routing
@@ -92,6 +95,7 @@ foreach corner $corners {
 
 report_corner_timing 9_route
 report_stage_timing 9_route
+vt_plan_report 9_route
 foreach corner $corners {
     report_clock_latency -scenes $corner
     report_clock_skew -setup -scenes $corner

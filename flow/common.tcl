@@ -42,6 +42,10 @@ proc open_stage {name} {
 # Slow and fast corners together, for the stages from the clock tree on
 proc open_stage_corners {name} {
     global build corners slow_libs fast_libs
+    # A level may time the stages from the clock tree on with its own file
+    if {[info exists ::tree_sdc_file]} {
+        set ::sdc_file $::tree_sdc_file
+    }
     define_corners {*}$corners
     foreach lib $slow_libs {
         read_liberty -corner [lindex $corners 0] $lib
@@ -52,6 +56,7 @@ proc open_stage_corners {name} {
     read_db $build/$name.odb
     set_stage_timing
     set_routing_layers -signal $::signal_bottom-$::signal_top -clock $::clock_bottom-$::signal_top
+    set ::stage_corners $corners
 }
 
 # Propagated clocks and port budgets against the built tree
@@ -124,6 +129,8 @@ proc report_stage_timing {name} {
     if {[info exists ::acs_arrays]} {
         source flow/path_groups.tcl
         report_acs_groups $name $build/reports/$name.acs_groups.rpt
+        set stage_corners [expr {[info exists ::stage_corners] ? $::stage_corners : {ss}}]
+        report_group_table $name $build/reports/$name.groups.rpt $stage_corners
     }
 
     # ACS recursion, each array on its own
@@ -139,6 +146,168 @@ proc report_stage_timing {name} {
         if {[llength $path] > 0} {
             puts [format "ACS %-8s loop slack %.1f ps" $label [get_property [lindex $path 0] slack]]
         }
+    }
+}
+
+# Options of setup repair. Under a threshold-voltage plan the repair keeps
+# each cell's flavour, because the plan's restore would take a swap back.
+proc setup_repair_options {} {
+    if {[info exists ::vt_plan] && $::vt_plan} {
+        return {-skip_vt_swap}
+    }
+    return {}
+}
+
+# Names of the cells that stand now, to tell the cells that a step adds
+proc cell_names {} {
+    set names [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set names [$inst getName] 1
+    }
+    return $names
+}
+
+# The placer keeps every cell outside the regions that is not a member of one,
+# so clock, repair and hold buffers land beyond the region that they serve,
+# up to 90 um from their loads. Where a level asks for it, each cell added
+# since the snapshot joins the region of the cells it connects to, if most of
+# them are members of that region, and moves to their centre inside it.
+# Legal placement has to follow.
+proc adopt_new_cells {before} {
+    if {![info exists ::adopt_new_cells] || !$::adopt_new_cells} {
+        return
+    }
+    set block [ord::get_db_block]
+    set adopted 0
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]] || [$inst getGroup] ne "NULL"} {
+            continue
+        }
+        if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+            continue
+        }
+        set count [dict create]
+        set connected 0
+        set sum_x [dict create]
+        set sum_y [dict create]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set peer [$other getInst]
+                if {$peer eq $inst} {
+                    continue
+                }
+                incr connected
+                set group [$peer getGroup]
+                if {$group eq "NULL"} {
+                    continue
+                }
+                set name [$group getName]
+                dict incr count $name
+                lassign [$peer getLocation] x y
+                dict incr sum_x $name $x
+                dict incr sum_y $name $y
+            }
+        }
+        if {$connected == 0 || [dict size $count] == 0} {
+            continue
+        }
+        set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $count] 0]
+        set members [dict get $count $best]
+        if {2 * $members <= $connected} {
+            continue
+        }
+        set group [$block findGroup $best]
+        set region [$group getRegion]
+        $group addInst $inst
+        incr adopted
+
+        # A cell outside the region's box moves into it, toward the centre of
+        # its peers there, and one inside stays where it was put
+        set box [lindex [$region getBoundaries] 0]
+        lassign [$inst getLocation] x y
+        set width  [[$inst getMaster] getWidth]
+        set height [[$inst getMaster] getHeight]
+        if {$x >= [$box xMin] && $x + $width <= [$box xMax] && $y >= [$box yMin] && $y + $height <= [$box yMax]} {
+            continue
+        }
+        set x [expr {[dict get $sum_x $best] / $members}]
+        set y [expr {[dict get $sum_y $best] / $members}]
+        set x [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+        set y [expr {min(max($y, [$box yMin]), [$box yMax] - $height)}]
+        $inst setLocation [expr {round($x)}] [expr {round($y)}]
+        incr moved
+    }
+    puts "new cells joined to the region of their peers: $adopted, moved into it: $moved"
+}
+
+# Every region with its box and members, taken off the block
+proc lift_regions {} {
+    set block [ord::get_db_block]
+    set lifted {}
+    foreach region [$block getRegions] {
+        set box [lindex [$region getBoundaries] 0]
+        foreach group [$region getGroups] {
+            lappend lifted [list [$group getName] [$region getRegionType] \
+                [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [$group getInsts]]
+            odb::dbGroup_destroy $group
+        }
+        odb::dbRegion_destroy $region
+    }
+    return $lifted
+}
+
+proc restore_regions {lifted} {
+    set block [ord::get_db_block]
+    foreach item $lifted {
+        lassign $item name type box insts
+        set region [odb::dbRegion_create $block $name]
+        $region setRegionType $type
+        odb::dbBox_create $region {*}$box
+        set group [odb::dbGroup_create $region $name]
+        foreach inst $insts {
+            $group addInst $inst
+        }
+    }
+}
+
+# Options of hold repair. A level may keep hold buffers off paths with less
+# setup slack than a guard, because the routed wires still take some.
+proc hold_repair_options {} {
+    if {[info exists ::hold_setup_guard]} {
+        return [list -setup_margin $::hold_setup_guard]
+    }
+    return {}
+}
+
+# The plan's flavours put back on new and changed cells after a repair,
+# counted by region and class into the stage's report, and checked
+proc vt_plan_after_repair {stage} {
+    if {![info exists ::vt_plan] || !$::vt_plan} {
+        return
+    }
+    uplevel #0 source flow/vt_plan.tcl
+    vt_plan_restore
+    vt_plan_count $::build/reports/$stage.vt.rpt
+    if {[vt_plan_check] > 0} {
+        error "the threshold-voltage plan does not hold after $stage"
+    }
+}
+
+# Cells by region, flavour and class into the stage's report, where a level
+# has a threshold-voltage plan
+proc vt_plan_report {stage} {
+    if {![info exists ::vt_plan] || !$::vt_plan} {
+        return
+    }
+    uplevel #0 source flow/vt_plan.tcl
+    vt_plan_count $::build/reports/$stage.vt.rpt
+    if {[vt_plan_check] > 0} {
+        error "the threshold-voltage plan does not hold at $stage"
     }
 }
 

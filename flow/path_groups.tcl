@@ -85,3 +85,64 @@ proc report_acs_groups {name report} {
         }
     }
 }
+
+# -----------------------------------------------------------------------------
+# Table by group and corner
+# -----------------------------------------------------------------------------
+
+# Worst setup and hold slack of the block, of each array's loop and branch
+# metric registers, and into the scan enable pins, at each corner of the
+# stage. A group that the constraints leave untimed shows a dash.
+proc report_group_table {name report corners} {
+    set groups [list [list block {} {}]]
+    foreach array [acs_setting acs_arrays] {
+        set state  [acs_registers [acs_patterns $array acs_state_registers]]
+        set branch [acs_registers [acs_patterns $array acs_branch_registers]]
+        set ends   [get_pins -of_objects $state -filter "name == D"]
+        lappend groups [list "$array ACS loop" $state $ends]
+        lappend groups [list "$array branch metrics" $branch $ends]
+    }
+    set enable [get_pins -quiet -hierarchical */SE]
+    if {[llength $enable] == 0} {
+        error "no SE pins found"
+    }
+    lappend groups [list "scan enable pins" {} $enable]
+
+    set header [format "%-26s" group]
+    foreach check {setup hold} {
+        foreach corner $corners {
+            append header [format " %11s" "$check $corner"]
+        }
+    }
+    set lines [list "Worst slack by group at $name, ps" $header]
+    foreach group $groups {
+        lassign $group label from to
+        set line [format "%-26s" $label]
+        foreach {check delay} {setup max hold min} {
+            foreach corner $corners {
+                set options [list -path_delay $delay -sort_by_slack]
+                if {[llength $corners] > 1} {
+                    lappend options -scenes $corner
+                }
+                if {[llength $from]} {
+                    lappend options -from $from
+                }
+                if {[llength $to]} {
+                    lappend options -to $to
+                }
+                set paths [find_timing_paths {*}$options]
+                if {[llength $paths] == 0} {
+                    append line [format " %11s" -]
+                } else {
+                    append line [format " %11.1f" [get_property [lindex $paths 0] slack]]
+                }
+            }
+        }
+        lappend lines $line
+    }
+    file mkdir [file dirname $report]
+    set channel [open $report w]
+    puts $channel [join $lines \n]
+    close $channel
+    puts [join $lines \n]
+}

@@ -6,14 +6,22 @@ source flow/config.tcl
 
 set design          ifec64
 
+# From the clock tree on, the scan enable is timed into every SE pin, so that
+# hold repair at FF covers its tree (constraints/ifec64_layout.sdc). Placement
+# keeps func.sdc, where the unbuffered net would steer the placer.
+set tree_sdc_file   constraints/ifec64_layout.sdc
+
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
 
-# Trial outline, not frozen: the floorplan derives the die from the
-# scan-inserted netlist and the SRAMs at the utilization and aspect of ifec,
-# rounded to whole rows and sites, and prints the derivation
-unset die_width die_height
+# Outline frozen with the RTL at 969cbc8. The floorplan derived it from that
+# netlist's scan-inserted cells (75,235 cells, 10,456.0 um2, 11,180.2 um2
+# with 9,934 flops at their scan twin's area) and the SRAMs (6,224.4 um2) at
+# 46% and a die 1.25 times as wide as tall: core 643 rows by 4,039 sites,
+# 218.106 x 173.610 um, die 222.426 x 177.930 um (39,576.26 um2).
+set die_width       222.426
+set die_height      177.930
 
 # Region members carry the prefix of the ifec instance
 set region_input    {u_ifec.u_input*}
@@ -86,3 +94,40 @@ set acs_branch_registers {ARRAY_branch.*}
 set vt_slvt_max          28.0
 set vt_rvt_min           30.0
 set vt_slvt_target       12.0
+
+# -----------------------------------------------------------------------------
+# Clock tree and repair
+# -----------------------------------------------------------------------------
+
+# Hold repair at the clock tree put delay cells on D pins whose setup then
+# missed by up to 48 ps once routed. It leaves paths with less setup slack
+# than this alone, so that their short branches take the delay instead.
+set hold_setup_guard 50.0
+
+# Clock, repair and hold buffers join the region of the cells they serve
+set adopt_new_cells  1
+
+# Clock gates with at least this many registers behind them move up the tree
+# while their latest register comes after the latest ungated one at SS, unless
+# their earliest would come more than the limit, in ps, before the earliest
+set gate_lift_limit  5.0
+set gate_lift_branch 200
+
+# Routed, the aclk registers came 38.5 ps (SS) and 15.6 ps (FF) after the clk
+# registers that the placement estimate had balanced them with, because the
+# estimate takes the large clk tree slower than routing. aclk therefore stops
+# this far ahead of clk in the estimate, the mean of the two corners.
+set aclk_lead        27.0
+
+# The SRAM clocks tap the registers' leaf net itself, against two levels above
+# it for ifec. Their offset windows' early side is the read hold without the
+# SRAM's clock-to-output: tapped two levels up, three SRAMs came 17 to 28 ps
+# too early at FF, and one level up the upper two still 1 to 2 ps too early.
+set sram_clock_tap   1
+
+# Hold repair after routing aims at 10 ps on the global-route estimate, and
+# extraction then read 6.8 ps at the worst scan-enable pin at FF. The ECO
+# repairs the extracted block to 12 ps wherever any hold slack is under 10 ps,
+# the aim for the scan-enable pins.
+set eco_hold_floor   10.0
+set eco_hold_margin  12.0
