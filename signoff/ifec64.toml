@@ -88,3 +88,70 @@ reason = "the slave answers only OKAY (0) or SLVERR (2), so bit 0 of each respon
 
 [power]
 workload = "test=workload,seed=1"
+
+# -----------------------------------------------------------------------------
+# Faults
+# -----------------------------------------------------------------------------
+
+# u_ifec.u_control.slot shifts from two flops up its chain, so one flop drops out
+[[fault]]
+name    = "scan_flop_skipped"
+build   = "python3 tests/faults/skip_scan_flop.py build/ifec64/11_final.v u_ifec.u_control.slot"
+command = "make DESIGN=ifec64 check-scan-shift SCAN_NETLIST=build/ifec64/11_final.v"
+says    = "1 scan chains are broken"
+needs   = ["build/ifec64/11_final.v"]
+release = true
+
+[[fault]]
+name    = "slot_without_reset_rtl"
+patch   = "tests/faults/control_slot_no_reset.patch"
+command = "make DESIGN=ifec64 check-reset-rtl"
+says    = "out_llr0 is unknown"
+
+# The reset input of the gate that feeds u_ifec.u_control.slot tied to another input
+[[fault]]
+name    = "slot_without_reset_netlist"
+build   = "python3 tests/faults/drop_flop_reset.py build/ifec64/11_final.v u_ifec.u_control.slot u_ifec.reset_copy"
+command = "make DESIGN=ifec64 check-reset-netlist RESET_NETLIST=build/ifec64/11_final.v"
+says    = "out_llr0 is unknown"
+needs   = ["build/ifec64/11_final.v"]
+release = true
+
+# Every full adder, majority and AO32 cell swapped to SLVT, as a blanket timing fix would
+[[fault]]
+name    = "acs_cells_slvt"
+build   = "python3 tests/faults/swap_to_slvt.py build/ifec64/11_final.v FA MAJ AO32"
+command = "make DESIGN=ifec64 check-vt-mix VT_MIX_INPUT=build/ifec64/11_final.v"
+says    = "vt_mix: FAIL (SLVT"
+needs   = ["build/ifec64/11_final.v"]
+release = true
+
+# The lower west SRAM turned by 180 degrees, so its pins face the die edge
+[[fault]]
+name    = "sram_turned"
+build   = "python3 tests/faults/turn_macro.py build/ifec64/11_final.def u_ifec.u_store.u_bank0_low.u_macro S"
+command = "make DESIGN=ifec64 check-floorplan FLOORPLAN_DEF=build/ifec64/11_final.def"
+says    = "R180, west column wants MY"
+needs   = ["build/ifec64/11_final.def"]
+release = true
+
+# The clock pin of the lower west SRAM moved from its buffer to the clk port net
+[[fault]]
+name    = "sram_clock_on_port"
+build   = "python3 tests/faults/move_def_pin.py build/ifec64/11_final.def u_ifec.u_store.u_bank0_low.u_macro clk clk"
+command = "make DESIGN=ifec64 check-clock-skew CLOCK_DEF=build/ifec64/11_final.def CLOCK_SPEF=build/ifec64/10_eco.spef"
+says    = "sinks hang on the port clk"
+needs   = ["build/ifec64/11_final.def", "build/ifec64/10_eco.spef"]
+release = true
+
+# One SRAM clock pin moved two buffers up the tree, past its own clock buffer
+# and the leaf buffer whose net it taps, onto an earlier branch. One buffer up
+# (4.0 ps at FF) stays inside the window of -18 to 68 ps; two buffers up give
+# -25.8 ps at FF, which the window catches, and the macro skew limit too.
+[[fault]]
+name    = "sram_clock_on_early_branch"
+build   = "python3 tests/faults/bypass_clock_buffer.py build/ifec64/11_final.def u_ifec.u_store.u_bank0_low.u_macro clk --levels 2"
+command = "make DESIGN=ifec64 check-clock-skew CLOCK_DEF=build/ifec64/11_final.def CLOCK_SPEF=build/ifec64/10_eco.spef"
+says    = "clock offset of u_ifec.u_store.u_bank0_low.u_macro"
+needs   = ["build/ifec64/11_final.def", "build/ifec64/10_eco.spef"]
+release = true
