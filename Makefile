@@ -186,12 +186,14 @@ $(PICTURE): $(PICTURE_DEF) scripts/layout_picture.py
 
 picture: $(PICTURE)
 
-# Usage of every global-route cell against its capacity, with the regions
-CONGESTION_MAP ?= $(BUILD)/reports/7_groute_congestion.png
+# Usage of every global-route cell against its capacity, with the regions,
+# after placement (7_groute) or after the clock trees and repair (9_route)
+CONGESTION_STAGE ?= 7_groute
+CONGESTION_MAP   ?= $(BUILD)/reports/$(CONGESTION_STAGE)_congestion.png
 
-$(CONGESTION_MAP): $(BUILD)/7_groute.def scripts/congestion_map.py
+$(CONGESTION_MAP): $(BUILD)/$(CONGESTION_STAGE).def scripts/congestion_map.py
 	@mkdir -p $(@D)
-	python3 scripts/congestion_map.py $(BUILD)/reports/7_groute.gcells.csv $< $@
+	python3 scripts/congestion_map.py $(BUILD)/reports/$(CONGESTION_STAGE).gcells.csv $< $@
 
 congestion-map: $(CONGESTION_MAP)
 

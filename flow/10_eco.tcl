@@ -32,13 +32,21 @@ report_corner_timing 10_eco_before
 # extracted parasitics
 set hold_floor [expr {[info exists eco_hold_floor] ? $eco_hold_floor : 0.0}]
 
+# Pins over their slew or capacitance limit, by the timer's own check
+proc limit_violators {} {
+    with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+    return [regexp -all {VIOLATED} $text]
+}
+
 set edited 0
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     lassign [worst_slacks] setup_slack hold_slack
-    if {$setup_slack >= 0 && $hold_slack >= $hold_floor} {
+    set violators [limit_violators]
+    if {$setup_slack >= 0 && $hold_slack >= $hold_floor && $violators == 0} {
         break
     }
-    puts [format "ECO round %d: setup %.1f ps, hold %.1f ps" $round $setup_slack $hold_slack]
+    puts [format "ECO round %d: setup %.1f ps, hold %.1f ps, %d pins over a slew or load limit" \
+        $round $setup_slack $hold_slack $violators]
 
     # Cell and place of every instance before the edit
     set before [dict create]
@@ -53,6 +61,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     unset_dont_use $hold_cells
     repair_timing -hold -hold_margin $eco_hold_margin {*}[hold_repair_options]
     set_dont_use $hold_cells
+    # Delay cells of the hold repair can drive long wires to the SRAM pins
+    # beyond the slew limit, so the drivers are repaired after them
+    if {[limit_violators] > 0} {
+        repair_design
+    }
     vt_plan_after_repair 10_eco_round$round
     adopt_new_cells $before
 

@@ -60,6 +60,10 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin} {
     report_corner_timing 9_route_repair
 }
 
+# Usage and capacity of every global-route cell after the trees and repair,
+# for the congestion map
+write_gcell_map $build/reports/9_route.gcells.csv
+
 # -----------------------------------------------------------------------------
 # Antennas
 # -----------------------------------------------------------------------------

@@ -311,6 +311,41 @@ proc vt_plan_report {stage} {
     }
 }
 
+# Usage and capacity of every global-route cell by direction, over the
+# signal layers, into a CSV for the congestion map
+proc write_gcell_map {file} {
+    set block  [ord::get_db_block]
+    set grid   [$block getGCellGrid]
+    set grid_x [$grid getGridX]
+    set grid_y [$grid getGridY]
+    set layers {}
+    foreach name [list $::signal_bottom $::signal_top] {
+        lappend bounds [[[$block getTech] findLayer $name] getRoutingLevel]
+    }
+    foreach layer [[$block getTech] getLayers] {
+        set level [$layer getRoutingLevel]
+        if {$level >= [lindex $bounds 0] && $level <= [lindex $bounds 1]} {
+            lappend layers $layer
+        }
+    }
+    set map [open $file w]
+    puts $map "x0,y0,x1,y1,h_usage,h_capacity,v_usage,v_capacity"
+    for {set i 0} {$i < [llength $grid_x] - 1} {incr i} {
+        for {set j 0} {$j < [llength $grid_y] - 1} {incr j} {
+            set use [dict create HORIZONTAL 0 VERTICAL 0]
+            set cap [dict create HORIZONTAL 0 VERTICAL 0]
+            foreach layer $layers {
+                set direction [$layer getDirection]
+                dict set use $direction [expr {[dict get $use $direction] + [$grid getUsage $layer $i $j]}]
+                dict set cap $direction [expr {[dict get $cap $direction] + [$grid getCapacity $layer $i $j]}]
+            }
+            puts $map [join [list [lindex $grid_x $i] [lindex $grid_y $j] [lindex $grid_x $i+1] [lindex $grid_y $j+1] \
+                [dict get $use HORIZONTAL] [dict get $cap HORIZONTAL] [dict get $use VERTICAL] [dict get $cap VERTICAL]] ,]
+        }
+    }
+    close $map
+}
+
 # Worst setup and hold slack over both corners
 proc worst_slacks {} {
     set setup [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] slack]

@@ -146,8 +146,8 @@ release = true
 
 # One SRAM clock pin moved two buffers up the tree, past its own clock buffer
 # and the leaf buffer whose net it taps, onto an earlier branch. One buffer up
-# (4.0 ps at FF) stays inside the window of -18 to 68 ps; two buffers up give
-# -25.8 ps at FF, which the window catches, and the macro skew limit too.
+# (4.0 ps at FF) stays inside the window of -19 to 70 ps; two buffers up give
+# -25.7 ps at FF, which the window catches, and the macro skew limit too.
 [[fault]]
 name    = "sram_clock_on_early_branch"
 build   = "python3 tests/faults/bypass_clock_buffer.py build/ifec64/11_final.def u_ifec.u_store.u_bank0_low.u_macro clk --levels 2"

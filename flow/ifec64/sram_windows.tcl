@@ -6,8 +6,8 @@
 # build/ifec64/11_final.def with build/ifec64/10_eco.spef. Offsets in ps from the mean clk arrival at the registers.
 
 set sram_offset_windows {
-    u_ifec.u_store.u_bank0_high.u_macro {ss {-12 238} ff {0 72}}
-    u_ifec.u_store.u_bank0_low.u_macro  {ss {-45 180} ff {-18 68}}
-    u_ifec.u_store.u_bank1_high.u_macro {ss {-11 218} ff {1 65}}
-    u_ifec.u_store.u_bank1_low.u_macro  {ss {-46 179} ff {-19 65}}
+    u_ifec.u_store.u_bank0_high.u_macro {ss {-12 235} ff {0 73}}
+    u_ifec.u_store.u_bank0_low.u_macro  {ss {-45 180} ff {-19 70}}
+    u_ifec.u_store.u_bank1_high.u_macro {ss {-11 235} ff {1 70}}
+    u_ifec.u_store.u_bank1_low.u_macro  {ss {-47 179} ff {-19 60}}
 }
