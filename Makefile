@@ -223,6 +223,13 @@ check-reset-rtl:
 check-reset-netlist:
 	BUILD=$(BUILD) RESET_TOP=$(DESIGN) tools/reset_sim.sh $(RESET_NETLIST)
 
+# The combine's largest4 against the two max levels it replaces, for every
+# input (ifec64's stage 3)
+check-largest4:
+	@mkdir -p $(BUILD)
+	cc -O2 -o $(BUILD)/largest4 tests/largest4/largest4_exhaustive.c
+	$(BUILD)/largest4
+
 # Threshold-voltage shares of a netlist
 check-vt-mix:
 	tclsh scripts/vt_mix.tcl $(VT_MIX_INPUT)
@@ -323,5 +330,5 @@ signoff: gds leakage scan-enable views
 
 .PHONY: floorplan scan gplace stitch place groute cts route eco final gds picture congestion-map ci signoff \
         leakage scan-enable views handoff check-scan-shift check-reset-rtl check-reset-netlist check-vt-mix \
-        check-floorplan check-overflow check-clock-skew check-lef worst-paths leakage-split sram-paths \
+        check-floorplan check-overflow check-clock-skew check-lef check-largest4 worst-paths leakage-split sram-paths \
         power-estimate
