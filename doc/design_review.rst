@@ -18,7 +18,9 @@ findings on release 1.0 (R3-1 and R3-2) were fixed in release 1.1 by an ECO
 on the handed-off database and a stricter clock check. The plan of the
 64-unit derivative ``ifec64`` was reviewed in the same way before its design
 work, and its five findings (D64-1 to D64-5) are covered by the runs of its
-first trial.
+first trial. Five findings on that trial (P-13 to P-17) are covered by the
+last RTL change and the first full pass of the derivative (run R12); P-14
+is still open.
 
 The findings are summarized in the following table. The last column names the
 testbench run, assertion, check or run record that covers each one.
@@ -70,6 +72,20 @@ D64-4  RVT floor needs the combine RVT            medium    Combine, buffers, ch
                                                             registers and hold buffers RVT
 D64-5  Power reason wrong                         low       Reason corrected: cell count, not      ``make power-estimate`` in R10 (61.3
                                                             activity                               mW, drop 1.86% and 1.38%)
+P-13   Worst path on one register's fan-out       high      Select registers copied by quarter     Bench, coverage, mutants, equivalence
+       into 448 read registers                              of the word; combine stage 3 from      proof; 32-unit netlist identical;
+                                                            six side-by-side comparisons           ``make check-largest4``; R12 paths
+P-14   Overflow outside the arrays at global      medium    Open: five placement variants          ``make check-overflow`` (fails: 36
+       route                                                missed; overflow listed as pending     tracks at placement, 23 after the
+                                                                                                   trees); R12
+P-15   A fifth of the core holds no cell          low       Corners stay empty; the measured       Variants A and G of R12 (longer
+                                                            reason in section 14.4 of the          paths, more overflow)
+                                                            specification
+P-16   Vt mix moves after the clock trees         medium    Plan restored after every repair;      Vt counts by region and class of
+                                                            clock and hold buffers off SLVT        every stage; ``check-vt-mix`` on
+                                                                                                   the routed netlist (R12)
+P-17   Scan-enable hold reached late by ECO       medium    Layout times ``scan_en`` from the      Scan enable group of the worst-path
+                                                            clock tree on; ECO holds 10 ps         tables; sign-off shift mode (R12)
 =====  =========================================  ========  =====================================  ======================================
 
 2 Findings
@@ -337,6 +353,106 @@ Every ACS unit is busy every cycle at both sizes, so the derivative's power
 rises with its cell count, not with activity. The plan's reason was
 corrected. R10 gives the power of the 64-unit workload on the placed trial
 and the static drop that it gives.
+
+2.22 P-13 Worst path on one register's fan-out
+-----------------------------------------------
+
+At global route of R10's trial the worst path of the block ran from the
+combine's ``tag_slot[0]`` into the bank select of the 448 read registers in
+the SRAM channel (``u_store.g_full_read.rebased[*]``), at -0.4 ps with ideal
+clocks: one flop drove 455 mux bits along the channel, and the clock tree's
+skew and OCV would take more than that.
+
+In the 64-unit branch of ``ifec_metric_store`` each quarter of the word now
+has its own copies of the bank and bypass select registers, loaded from
+``section_slot`` and ``section_first`` on the same edge, and its own mux for
+state 0, so each copy drives 119 bits. On the next global route that path had
++31.8 ps, and the combine's stage 3 was the worst at -60.9 ps; its first two
+max levels now take the largest of four from six comparisons side by side
+(``largest4``). Both changes are in commit 969cbc8, the frozen RTL. Their
+cover: the twelve bench runs of both levels, coverage and mutants of
+``ifec64``, the proof that its synthesized netlist equals the RTL, the
+32-unit netlist byte-identical to release 1.1's and proved equal to it
+register by register (``make equiv-netlist``), and ``make check-largest4``,
+which compares ``largest4`` with two levels of ``larger`` for all 2^32
+inputs and fails on a variant with one comparison swapped. In R12, with
+propagated clocks and extracted parasitics at SS, the read registers' worst
+setup path has +88.0 ps and the combine's stage 3 +32.0 ps, the worst of the
+block in the flow's own timing.
+
+2.23 P-14 Overflow outside the arrays
+-------------------------------------
+
+R10's global route left 10 tracks of overflow, 7 over the east end of the
+register file and 3 in the SRAM channel. On the frozen outline of R12 global
+route leaves 36 tracks at placement (27 in the backward array, on a ridge at
+x 192 to 204 um and y 95 to 125 um, 4 in the combine, 3 in the register file
+and 2 outside the regions). After the clock trees it leaves 12, and 23 once
+the hold buffers are routed in: 10 of them on a column of edges at x 149 um
+and y 165 to 177 um, where the candidate sums from the backward array's top
+rows run west into the combine's top row past the register file's read-data
+logic, and most of the rest in the SRAM channel at x 117 um, y 71 to 79 um.
+Every such edge is one or two tracks over the capacity that the router keeps
+after its reserve for pin access and has free tracks, and detailed routing
+ends with no violation. Five changes were placed and globally routed, and
+none reached zero:
+
+- A, arrays filled to 46% with shorter strips: backward branch-metric paths
+  at -231 ps at placement; not routed further.
+- F, a 16 um band at the backward array's edge with the combine: 17 tracks
+  at placement and 40 after the trees.
+- G, arrays at 47% with an output strip 45 um tall: 73 and 53 tracks, with
+  -183 ps of setup at placement.
+- D, the placer's routability target at 0.9 of capacity in place of 1.0:
+  13 tracks at placement (3 in the backward array), but 59 after the trees
+  and 57 after the hold buffers, 25 of them at the register file; at 0.8, 25
+  at placement.
+- E, the register file and the north pins 12 um further west: 14 tracks at
+  placement, 11 after the trees and 26 after the hold buffers, 13 of them in
+  the SRAM channel, with setup at SS 13.5 ps worse; with the register file
+  20 um narrower instead, 31 at placement and -7.2 ps of setup.
+
+The overflow moves between the backward array, the north edge and the SRAM
+channel as each is relieved, which points at the floorplan's topology (the
+candidate-sum bus of 2,048 wires entering the combine from the east, beside
+the register file) rather than at one setting. The item stays open: ``make
+check-overflow`` fails on the backward array at placement, and
+``signoff/pending`` and the README list it with these figures.
+
+2.24 P-15 Empty corners
+-----------------------
+
+The north-west corner beside the input strip and the south-east corner below
+the backward array hold no cell. Variants A and G of P-14 used that space
+for the arrays at a lower fill and a taller output strip. Both lengthened
+the paths, to a worst setup at placement of -231 ps (A, on the backward
+branch metrics) and -183 ps (G), against +10.7 ps on the frozen floorplan,
+and G more than doubled the overflow. Section 14.4 of the specification gives this as the
+measured reason that the corners stay empty.
+
+2.25 P-16 Vt mix after the clock trees
+--------------------------------------
+
+Clock buffers, hold buffers and repair change the count of each flavour
+after placement. Every repair stage now restores the plan of section 14.6
+of the specification on new and changed cells, keeps clock and hold
+buffers off SLVT, counts cells by region, flavour and class into
+``reports/STAGE.vt.rpt`` and stops if the plan breaks. The routed netlist
+of R12 has 9.9% SLVT and 42.1% RVT cells (``make check-vt-mix``), its clock
+buffers are LVT and its 3,614 hold buffers RVT.
+
+2.26 P-17 Scan-enable hold designed in
+--------------------------------------
+
+``ifec`` reached +7.6 ps of scan-enable hold at FF only by a late ECO. From
+the clock tree on, the layout stages of ``ifec64`` read
+``constraints/ifec64_layout.sdc``, which times ``scan_en`` into every SE pin
+with the minimum budget of the shift mode, so that hold repair at FF covers
+the scan enable tree, and the ECO repairs hold to 12 ps wherever the
+extracted block has less than 10 ps. The stage tables and the worst-path
+table of the sign-off run report the scan enable pins as a group: in R12
+the flow reads +40.8 ps at FF after the ECO, and sign-off's shift mode
+reads +50.8 ps at FF and +107.7 ps at SS at the worst pin.
 
 3 Checked and sound
 ===================
