@@ -798,8 +798,9 @@ Input contract                          a pair in any cycle, starts at least 31 
 Codeword period                         31 cycles
 Latency, pair 30 to first output pair   37 cycles (limit 71)
 Backward array idle a codeword          3 cycles at least
-Cells, synthesized                      74,996 (9,927 flip-flops)
-Cells, placed (trial)                   81,778 standard cells without taps
+Cells, synthesized                      75,235 (9,934 flip-flops)
+Cells, placed and routed (R12)          82,181 and 87,012 standard cells
+                                        without taps and fill
 Cell ceiling                            174,000
 ======================================  ===============================================
 
@@ -841,36 +842,48 @@ at least 3 cycles a codeword.
 The combine is that of section 3 with one change at 64 units. Its stage 2
 holds the transition sums alone, and stage 3 takes three max levels, because
 the forward metrics come from the read register in the SRAM channel, a long
-wire away. The pipeline keeps its five stages.
+wire away. The first two of those levels take the largest of four sums from
+six comparisons side by side (``largest4``), for about the delay of one
+comparison and two mux levels, and ``make check-largest4`` compares it with
+two levels of ``larger`` for every input. The pipeline keeps its five
+stages. The read register of the SRAM channel takes its bank and bypass
+selects from four copies of each select register, one for each quarter of
+the word, loaded from the combine's ``section_slot`` and ``section_first``
+on the same edge, so that no select drives more than 119 of the 455 mux
+bits.
 
 14.3 Size
 ---------
 
-The synthesized netlist has 74,996 cells and 9,927 flip-flops, 10,412.8 um2
-of cells, and 11,136.5 um2 once every flip-flop is counted at the area of
-its scan twin. The array and combine regions hold 88% of the placed cells. The
-first synthesis at 64 units, before the change of section 14.2, had 72,419
-cells. The placed trial has 81,778 standard cells without taps, below the
-plan's estimate of 87,000 and well inside the ceiling of 174,000.
+The frozen RTL (section 14.8) synthesizes to 75,235 cells and 9,934
+flip-flops, 10,456.0 um2 of cells, and 11,180.2 um2 once every flip-flop is
+counted at the area of its scan twin. The array and combine regions hold
+88% of the placed cells. The first synthesis at 64 units, before the
+changes of section 14.2, had 72,419 cells. The block of run R12 has 82,181
+standard cells without taps once placed and 87,012 once routed, with clock
+trees and 3,614 hold buffers, below the plan's estimate of 87,000 cells at
+placement and well inside the ceiling of 174,000.
 
 14.4 Floorplan
 --------------
 
-The outline is a trial until the derivative's RTL is frozen. The floorplan
-stage derives it by the rule of section 9.1, from the scan-inserted cell
-area, as given in the following table.
+The outline is frozen with the RTL (section 14.8). The floorplan stage
+derived it by the rule of section 9.1 from the scan-inserted netlist of the
+frozen RTL, as given in the following table, and ``flow/ifec64/config.tcl``
+now fixes it.
 
 =============================================  ==============================
 Item                                           Value
 =============================================  ==============================
-Standard cells, scan-inserted                  11,136.5 um2 (74,996 cells)
+Standard cells, scan-inserted                  11,180.2 um2 (75,235 cells)
 SRAM, four macros                              6,224.4 um2
-Core area at 46%                               37,741 um2
-Die height H, from (1.25 H - 4.32)(H - 4.32)   177.65 um
-Core rounded to 642 rows and 4,033 sites       217.782 x 173.340 um
-Die                                            222.102 x 177.660 um
-Aspect ratio of the die                        1.2502
-Starting utilization of the core               45.99%
+Core area at 46%                               37,836 um2
+Die height H, from (1.25 H - 4.32)(H - 4.32)   177.87 um
+Core rounded to 643 rows and 4,039 sites       218.106 x 173.610 um
+Die                                            222.426 x 177.930 um
+Die area                                       39,576.26 um2
+Aspect ratio of the die                        1.2501
+Starting utilization of the core               45.96%
 =============================================  ==============================
 
 Data flows from west to east as in ``ifec``, and the SRAM group, its
@@ -880,18 +893,18 @@ of this core, against the 57 um that a 64-unit butterfly needs to keep the
 wire density of the routed 32-unit arrays. The input strip therefore holds
 only the north end of the west edge and the output strip the south end of
 the east edge, each with its stream pins, and the arrays reach the core's
-sides below and above them. The regions of the placed trial are given in
-the following table.
+sides below and above them. The regions on the frozen outline (run R12) are
+given in the following table.
 
 =================  ==========================  =====================  =======
 Region             Place                       Size                   Fill
 =================  ==========================  =====================  =======
 Input strip        West edge, north end        6.0 x 80.0 um          42%
-Forward array      South-west corner           60.5 x 86.9 um         52%
+Forward array      South-west corner           60.5 x 86.6 um         52%
 SRAM group         South centre                92.5 x 94.5 um         macros
-Combine            Above the SRAM group        92.4 x 70.7 um         45%
+Combine            Above the SRAM group        92.4 x 71.0 um         46%
 Registers          North edge, centre          80.0 x 6.0 um          6%
-Backward array     North-east corner           60.5 x 113.3 um        52%
+Backward array     North-east corner           60.9 x 113.1 um        52%
 Output strip       East edge, south end        11.1 x 60.0 um         62%
 =================  ==========================  =====================  =======
 
@@ -907,6 +920,16 @@ units of each
 array lie along its long side. Pins stand on the edges of ``ifec``, every
 third M7 track is reserved, and there are 16 scan chains, one of them for
 ``aclk``.
+
+Two corners of the core hold no cell: the north-west corner beside the input
+strip, about 55 x 86 um, and the south-east corner below the backward array,
+about 50 x 60 um. They stay empty for a measured reason. Two variants placed
+and globally routed on this outline used that space: A filled the arrays to
+46% with shorter strips, and G filled them to 47% with an output strip
+45 um tall. Both lengthened the paths that the corners would carry, to a
+worst setup at placement of -231 ps (A, on the backward branch metrics) and
+-183 ps (G), against +10.7 ps with the corners empty, and G left 73 tracks
+of overflow at placement against 36 (run R12).
 
 14.5 Power grid and IR drop
 ---------------------------
@@ -976,3 +999,157 @@ into the read registers of the SRAM channel. Before the forward
 branch-metric registers stood in their array's region, their paths into the
 state registers were the worst of the block, at -84.1 ps at placement and
 -51.9 ps at global route (run R10).
+
+14.8 RTL freeze
+---------------
+
+The derivative's RTL is frozen at commit 969cbc8, the last change of
+section 14.2. The outline of section 14.4 is derived from the scan-inserted
+netlist of that commit, and the routed layout and sign-off run of R12 are
+on that outline. A later change to the 64-unit branch of the RTL needs the
+outline derived again. The 32-unit netlist of that commit is byte-identical
+to release 1.1's.
+
+14.9 Clock trees
+----------------
+
+The ``clk`` and ``aclk`` trees are built on the placement as in section 10,
+with the clock gates of the RTL, and with four changes for the size of the
+derivative, each set in ``flow/ifec64/config.tcl``:
+
+- The regions are lifted while the tree builder runs and put back after it.
+  With them in place the legal placement kept the leaf buffers of an array
+  outside it, and the builder's own skew estimate was 115 ps; with them
+  lifted it is 23.8 ps (R12). Clock, repair and hold buffers then join the
+  region of most of the cells that they connect, and move into it only if
+  they stand outside.
+- The branches behind a clock gate with 200 registers or more move up the
+  tree one buffer at a time while their latest register comes after the
+  latest ungated register at SS, and a move that puts their earliest
+  register more than 5 ps before the earliest ungated one is taken back.
+  Routed with the builder's balance alone, the gated array registers came
+  up to 60 ps after the rest and the skew was 78 ps. In R12 the backward
+  candidate gate (2,055 registers) and both metric gates (512 each) moved
+  one level, and a second move of the forward metric gate was taken back.
+- ``aclk`` is balanced against ``clk`` with delay buffers on its root until
+  it arrives 27 ps ahead of ``clk`` in the placement estimate, the mean of
+  the two corners by which the routed ``aclk`` registers had come after the
+  ``clk`` registers (38.5 ps at SS and 15.6 ps at FF) when balanced to zero.
+- Each SRAM clock pin hangs on the leaf net of the register tree nearest
+  to it, through a buffer of its own, where ``ifec`` taps two levels higher.
+  Tapped higher, the SRAMs of the derivative came before the early side of
+  their windows at FF.
+
+The SRAM clock offset windows of the derivative come from its own SRAM
+paths by the method of section 10, on the routed block of R12 (``11_final``
+with the parasitics of ``10_eco``), and ``flow/ifec64/sram_windows.tcl``
+holds them, written by ``make sram-windows``. The measured figures and the
+windows are given in the following table, in ps.
+
+==========================  ======  ======  ========  =======  ========  =======  ==============
+SRAM (``u_ifec.u_store.``)  Corner  Offset  Wr setup  Wr hold  Rd setup  Rd hold  Window
+==========================  ======  ======  ========  =======  ========  =======  ==============
+``u_bank0_high.u_macro``    SS      48.6    569.6     187.2    218.7     257.1    -12 to +235
+``u_bank0_low.u_macro``     SS      37.0    616.5     177.7    143.6     278.8    -45 to +180
+``u_bank1_high.u_macro``    SS      43.6    554.0     191.4    211.7     251.6    -11 to +235
+``u_bank1_low.u_macro``     SS      37.1    608.2     158.9    142.6     280.8    -47 to +179
+``u_bank0_high.u_macro``    FF      22.5    874.5     50.6     575.2     219.0    0 to +73
+``u_bank0_low.u_macro``     FF      18.5    894.6     52.0     519.9     233.8    -19 to +70
+``u_bank1_high.u_macro``    FF      24.4    864.5     46.0     566.3     220.2    +1 to +70
+``u_bank1_low.u_macro``     FF      18.5    892.7     41.7     522.3     234.4    -19 to +60
+==========================  ======  ======  ========  =======  ========  =======  ==============
+
+As at ``ifec``, the read hold without the SRAM's clock-to-output binds the
+early side at FF. A pin moved two buffers up its tree falls outside its
+window (the fault ``sram_clock_on_early_branch`` of
+``signoff/ifec64.toml``); one buffer up, past its own buffer only, it
+stays inside.
+
+The skew and insertion delay of the routed trees of R12, from ``make
+check-clock-skew``, are given in the following table, in ps.
+
+=======  ======  =========  ======  ===========  ===========  ======
+Clock    Corner  Sinks      Count   Insertion    Mean         Skew
+=======  ======  =========  ======  ===========  ===========  ======
+clk      SS      registers  9,875   263.5-299.0  280.7        35.5
+clk      SS      SRAMs      4       317.7-329.3  322.3        11.6
+clk      FF      registers  9,875   157.0-184.0  171.7        27.0
+clk      FF      SRAMs      4       190.2-196.1  192.7        5.8
+aclk     SS      registers  59      299.4-311.3  302.6        11.8
+aclk     FF      registers  59      175.7-186.0  178.0        10.3
+=======  ======  =========  ======  ===========  ===========  ======
+
+The mean ``aclk`` register arrival lies 21.8 ps (SS) and 6.3 ps (FF) after
+the mean ``clk`` arrival, within the 30 ps of section 10.
+
+14.10 Layout constraints
+------------------------
+
+The layout stages from the clock tree on read ``constraints/ifec64_layout.sdc``,
+and placement and sign-off read the constraints of ``ifec``. The file
+sources ``constraints/func.sdc`` and changes three things:
+
+- ``scan_en`` is not held at 0, so that it is timed into every SE pin and
+  clock gate with its minimum input budget, the same as in mode ``shift``,
+  and hold repair at FF covers the scan enable tree and the chains from the
+  first tree on.
+- Setup from ``scan_en`` is a false path in this file alone. In mode
+  ``func`` the pin is held at 0, and a setup check at the 1.2 ns period
+  would only size the tree for a transition that does not happen in that
+  mode; sign-off times its setup in mode ``shift`` at the 10 ns period.
+  Without it the tree stage reported setup misses on these pins, which no
+  mode has.
+- The SRAM clock pins keep 20 ps more hold uncertainty, because the early
+  side of their windows at FF lay within 20 ps of the offsets on the first
+  routed trial.
+
+The ECO after routing repairs hold to 12 ps wherever the extracted block
+has less than 10 ps, the aim for the scan-enable pins, and hold repair keeps
+50 ps of setup slack on the paths it delays, after delay cells on the
+combine's stage 3 inputs had cost those paths up to 48 ps once routed.
+
+14.11 Timing of the routed block
+--------------------------------
+
+The worst slack of each group on the routed block of R12, from the flow's
+own timing with extracted parasitics (``reports/10_eco.groups.rpt``), is
+given in the following table, in ps. The branch-metric groups count the
+paths from the branch-metric registers into the state registers of an
+array, and the scan enable group the hold into every SE pin. Section 14.12
+gives sign-off's figures.
+
+=================================  ========  ========  ========  ========
+Group                              Setup SS  Setup FF  Hold SS   Hold FF
+=================================  ========  ========  ========  ========
+Block                              +32.0     +398.0    +30.7     +12.0
+Forward ACS loop                   +119.0    +596.0    +58.2     +28.2
+Forward branch metrics             +108.7    +596.4    +111.5    +48.4
+Backward ACS loop                  +120.2    +596.1    +66.7     +33.3
+Backward branch metrics            +105.8    +555.2    +155.9    +72.2
+Scan enable pins                   n/a       n/a       +97.3     +40.8
+=================================  ========  ========  ========  ========
+
+14.12 Sign-off of the routed block
+----------------------------------
+
+``signoff run signoff/ifec64.toml`` signed off the routed block of R12 in
+modes ``func`` and ``shift`` at SS, TT and FF. Its main figures are given
+in the following table; run R12 gives the worst path of each group.
+
+=========================================  =========================================
+Item                                       Sign-off
+=========================================  =========================================
+Setup, func, SS / TT / FF                  +53.8 / +334.2 / +426.4 ps
+Hold, func, SS / TT / FF                   +30.4 / +18.3 / +11.6 ps
+Scan enable hold, shift, SS / FF           +107.7 / +50.8 ps
+Clock skew, port skew ``clk``, SS          35.9 ps, 18.5 ps
+Slew and load                              0 pins over
+Static IR drop, VDD / VSS                  1.47% / 1.30%
+Power, workload at TT                      65.03 mW
+Routing, DRC, LVS                          0 violations, 0 markers judged, pass
+=========================================  =========================================
+
+The first whole run failed on slew only: delay cells of the hold repair
+after global route drove the ``ce_in`` nets shared by two SRAMs beyond
+0.32 ns at SS. The ECO now repairs the drivers after each hold repair
+while any pin is over its limit.
