@@ -13,6 +13,20 @@ ifec,setup_slack_ns,0.035701
 ifec,synth_cells,41140
 ifec,timed_endpoints,28110
 ifec,wire_length_um,494198
+ifec64,bench_codeword_cycles,31
+ifec64,bench_latency_cycles,37
+ifec64,cell_area_um2,12323.6
+ifec64,core_area_um2,37865.4
+ifec64,die_area_um2,39576.3
+ifec64,excepted_endpoints,0
+ifec64,exceptions,1
+ifec64,hold_slack_ns,0.011583
+ifec64,period_ns,1.2048
+ifec64,power_mw,65.0338
+ifec64,setup_slack_ns,0.053783
+ifec64,synth_cells,75235
+ifec64,timed_endpoints,51680
+ifec64,wire_length_um,880343
 ifec_leakage,bench_codeword_cycles,62
 ifec_leakage,bench_latency_cycles,65
 ifec_leakage,cell_area_um2,6819.58
