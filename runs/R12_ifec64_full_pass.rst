@@ -28,7 +28,7 @@ table.
 ================================================  =================================
 Check                                             Result
 ================================================  =================================
-Bench, both levels                                16 of 16 runs pass each
+Bench, both levels                                16 of 16 items pass each
 ``ifec64`` coverage                               passes its bars
 ``ifec64`` mutants, all / control                 28 of 30 / 19 of 20 caught
 ``ifec`` mutants, all / control                   30 of 30 / 16 of 20, as before
@@ -40,10 +40,11 @@ Bench, both levels                                16 of 16 runs pass each
                                                   differ on the swapped variant
 ================================================  =================================
 
-No path after the clock trees was beyond 5% of the period at SS, so no
-further RTL change was made, and the RTL is frozen at 969cbc8. A fresh
-synthesis of that commit in this run gave the same 32-unit netlist (md5
-c8c699e3...) and 75,235 cells at 64 units.
+At the clock-tree stage no path failed at SS with propagated clocks (the
+worst had +36.0 ps), so no further RTL change was made, and the RTL is
+frozen at 969cbc8. Later commits leave the RTL as it is; synthesis of the
+final build gave the same 32-unit netlist (md5 c8c699e3...) and 75,235
+cells at 64 units.
 
 2 Frozen outline
 ================
@@ -143,7 +144,9 @@ aclk     FF      registers  59      175.7-186.0  178.0    10.3
 
 The mean ``aclk`` arrival lies 21.8 ps (SS) and 6.3 ps (FF) after the mean
 ``clk`` arrival. The check passed, with every SRAM clock pin inside its
-window. The SRAM offsets, the slacks of the SRAM paths and the windows
+window. The windows come from this same database, so here they guard
+against a pin that a later stage or rebuild moves, as those of ``ifec``
+do. The SRAM offsets, the slacks of the SRAM paths and the windows
 derived from them (``make sram-paths``, ``make sram-windows``) are in
 section 14.9 of the specification. A pin moved one buffer up its tree
 stays inside its window (4.0 ps at FF against -19 to 70 ps), and two
@@ -153,27 +156,37 @@ buffers up falls outside it (-25.7 ps), which the fault
 5 Timing
 ========
 
-The worst slack of each group in the flow's own timing is given in the
-following table: setup at SS after the clock trees (``8_cts``, estimated
-wires) and after the ECO (``10_eco``, extracted), and hold at FF at the
-same two points. The branch-metric groups count the paths from the
-branch-metric registers into an array's state registers, and the scan
-enable group the hold into every SE pin from ``scan_en``.
+The worst slack of each group in the flow's own timing, at SS and FF, is
+given in the following tables: after the clock trees (``8_cts.groups.rpt``,
+propagated clocks on estimated wires) and after the ECO on the routed block
+(``10_eco.groups.rpt``, extracted). The branch-metric groups count the
+paths from the branch-metric registers into an array's state registers,
+and the scan enable group the hold into every SE pin from ``scan_en``,
+whose setup the layout constraints leave to sign-off.
 
 =========================  ==========  ==========  ==========  ==========
-Group                      Setup SS    Setup SS    Hold FF     Hold FF
-                           trees       routed      trees       routed
+After the clock trees      Setup SS    Setup FF    Hold SS     Hold FF
 =========================  ==========  ==========  ==========  ==========
-Block                      +36.0       +32.0       +4.3        +12.0
-Forward ACS loop           +104.4      +119.0      +27.7       +28.2
-Forward branch metrics     +104.6      +108.7      +48.3       +48.4
-Backward ACS loop          +128.3      +120.2      +33.0       +33.3
-Backward branch metrics    +98.7       +105.8      +77.2       +72.2
-Scan enable pins           n/a         n/a         +32.9       +40.8
+Block                      +36.0       +385.2      +19.9       +4.3
+Forward ACS loop           +104.4      +579.8      +57.3       +27.7
+Forward branch metrics     +104.6      +595.4      +113.7      +48.3
+Backward ACS loop          +128.3      +589.6      +66.3       +33.0
+Backward branch metrics    +98.7       +507.3      +162.8      +77.2
+Scan enable pins           n/a         n/a         +50.3       +32.9
 =========================  ==========  ==========  ==========  ==========
 
-At FF setup has 385 ps or more in every group, and at SS hold has 19.9 ps
-or more. The worst setup path of the routed block runs into the combine's
+=========================  ==========  ==========  ==========  ==========
+Routed, after the ECO      Setup SS    Setup FF    Hold SS     Hold FF
+=========================  ==========  ==========  ==========  ==========
+Block                      +32.0       +398.0      +30.7       +12.0
+Forward ACS loop           +119.0      +596.0      +58.2       +28.2
+Forward branch metrics     +108.7      +596.4      +111.5      +48.4
+Backward ACS loop          +120.2      +596.1      +66.7       +33.3
+Backward branch metrics    +105.8      +555.2      +155.9      +72.2
+Scan enable pins           n/a         n/a         +97.3       +40.8
+=========================  ==========  ==========  ==========  ==========
+
+The worst setup path of the routed block runs into the combine's
 stage 3 (+32.0 ps), and the read registers of the SRAM channel, the worst
 path of R10, have +88.0 ps. The worst path of each group in sign-off's own
 timing is in section 8.
@@ -208,8 +221,9 @@ the combine's top row past the register file's read-data logic, and most of
 the rest lie in the SRAM channel at x 117 um and y 71 to 79 um. The changes
 tried on this outline are given in the following table. A, F and G ran on
 earlier builds of the same outline and RTL, whose figures were noted from
-their reports; D and E ran from the final build's netlist and settings with
-the one change each.
+their reports; D and E ran from the final build's netlist and settings,
+each with its one change in a copy of the placement or floorplan script
+that was not committed.
 
 ==  ==================================================  =========  =====  =======  =========
 #   Change                                              Placement  Trees  Hold     Setup SS,
@@ -227,7 +241,8 @@ E2  Register file 20 um narrower                        31         n/a    n/a   
 
 GR marks a setup figure at global route rather than placement. For F and G
 one figure after the trees was noted, without whether it came before or
-after the hold buffers; it stands in the last column. No change reached
+after the hold buffers; it stands in the column of the hold buffers. No
+change reached
 zero, and the overflow moved between the backward array, the north edge
 and the SRAM channel as each was relieved. Item P-14 stays open in
 ``signoff/pending`` and the README.
@@ -433,7 +448,32 @@ Check                                        Result
 ``check-largest4``                           pass
 ===========================================  ========================================
 
-11 Not run
+11 ifec at the head
+===================
+
+The derivative's changes to shared flow files leave ``ifec`` as it was.
+``make signoff THREADS=8 SIGNOFF_ARGS=--release`` ran on the build of
+commit e77a1f4, whose flow files are those of fc47412, and rebuilt ``ifec``
+from synthesis through the leakage recovery, the scan-enable stage and the
+views in 8 minutes, then signed off its three configurations in 53
+minutes:
+
+.. code-block:: text
+
+   25 passed, 0 failed
+   SIGNOFF PASS ifec: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS ifec_leakage: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS ifec_scan_enable: 31 passed; not applicable: antenna, rebuilt, levels
+
+The synthesized netlist is byte-identical to release 1.1's (md5
+c8c699e3...), and the hand-off netlist, SPEF, LEF, both SDC files, the four
+Liberty models and the Vt-mix report have the checksums of R09's views. The
+GDS differs from R09's in its checksum; it was not compared shape by shape
+in this run. The sign-off figures of the three configurations equal those
+of ``runs/signoff.csv``: setup +35.7, +15.2 and +15.2 ps at SS, hold +7.9,
++7.9 and +7.6 ps at FF, 40.84, 40.68 and 40.68 mW.
+
+12 Not run
 ==========
 
 - The leakage recovery, the scan-enable stage and the hand-off views of the
