@@ -943,7 +943,8 @@ keeps the mesh drop near that of ``ifec``. On the placed trial the workload
 draws 61.3 mW with the SRAMs at 3 mW each, and the static drop estimated at
 global route is 1.86% on VDD and 1.38% on VSS, before any clock tree
 (``make power-estimate``, run R10). These are estimates, and the limit of 3%
-a rail is judged by sign-off on the routed block.
+a rail is judged by sign-off on the routed block: on that of R12 sign-off
+reads 65.03 mW and a drop of 1.47% on VDD and 1.30% on VSS.
 
 14.6 Threshold voltage
 ----------------------
@@ -970,9 +971,11 @@ keeps names on registers only. The loop of an array is the set of cells in
 both the fan-out and the fan-in of its state registers, and a loop cell that
 reads a net derived only from the mask and half-select registers is a
 butterfly. The layout applies the plan after the scan swap, keeps every
-cell's flavour through sizing, restores the plan after placement repair, and
-stops a stage whose mix breaks it. On the placed trial the block has 10.4%
-SLVT and 39.9% RVT cells, against the limits of 28% and 30%.
+cell's flavour through sizing, restores the plan after every repair of the
+placement, clock-tree, routing and ECO stages, counts the cells by region,
+flavour and class after each, and stops a stage whose mix breaks it. On the
+placed trial of R10 the block had 10.4% SLVT and 39.9% RVT cells, and the
+routed block of R12 has 9.9% and 42.1%, against the limits of 28% and 30%.
 
 14.7 Timing at placement
 ------------------------
