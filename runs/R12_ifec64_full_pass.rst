@@ -6,12 +6,13 @@ R12 First full pass of ifec64
 =============================
 
 The derivative ``ifec64`` was taken through its last RTL change, the RTL
-freeze, its frozen outline and every layout stage to GDS, and through two
-whole sign-off runs in both modes. The layout figures below come from the
-build of commit fc47412 with 8 threads (``make DESIGN=ifec64 THREADS=8
-build/ifec64/11_final.gds build/ifec64/7_groute.odb``), and the sign-off
-figures from ``signoff run signoff/ifec64.toml --record -j 8`` on that
-build, unless a row names another. Slacks are in ps.
+freeze, its frozen outline and every layout stage to GDS, and through three
+whole sign-off runs in both modes, the last of them a release run. The
+layout figures below come from the build of commit fc47412 with 8 threads
+(``make DESIGN=ifec64 THREADS=8 build/ifec64/11_final.gds
+build/ifec64/7_groute.odb``), and the sign-off figures from ``signoff run
+signoff/ifec64.toml --record -j 8`` on that build, unless a row names
+another. Slacks are in ps.
 
 1 Last RTL change and freeze
 ============================
@@ -404,11 +405,20 @@ Sign-off reads setup at SS 21.8 ps better than the flow's extraction
 
 The project's seven faults of ``signoff/ifec64.toml`` are planted only at
 a release, so the run's fault check planted one (``slot_without_reset_rtl``,
-caught). Each of the seven was also planted on a clone of the commit with
-the routed views copied in, by its own build and command from the
-configuration, and each command exited 2 and printed its expected line.
-That is not the sign-off command's own fault run, which needs a whole
-release run.
+caught). A third whole run, ``signoff run signoff/ifec64.toml --release -j
+8`` on the same build at commit 9f5460f, with the overflow row in
+``signoff/pending``, planted all seven and gave the same figures:
+
+.. code-block:: text
+
+   PASS  faults       7 of 7 items passed, 54 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS ifec64: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Each fault's command exited 2 and printed its expected line: a skipped scan
+flop, the output slot without reset in the RTL and in the netlist, the ACS
+cells on SLVT, an SRAM turned by 180 degrees, an SRAM clock on the port net
+and an SRAM clock two buffers up its tree.
 
 9 Power and IR drop
 ===================
@@ -478,9 +488,6 @@ of ``runs/signoff.csv``: setup +35.7, +15.2 and +15.2 ps at SS, hold +7.9,
 
 - The leakage recovery, the scan-enable stage and the hand-off views of the
   derivative were not built; they belong to its closure.
-- The sign-off command's own run of the seven release faults, which needs a
-  whole ``--release`` run; each was planted by hand on a clone instead
-  (section 8).
 - The DRC deck ran on 83 of the die's 414 windows, as sign-off draws them,
   and ASAP7 has no LVS deck, so the LVS check traced metal and vias to the
   cells' pins. The SRAMs are black boxes, with typical timing only.
