@@ -80,3 +80,12 @@ max    = 31
 [[goal]]
 figure = "bench_max_latency_cycles"
 max    = 71
+
+# -----------------------------------------------------------------------------
+# Outline, fixed at RTL freeze from 46% starting utilization, 1.25:1
+# -----------------------------------------------------------------------------
+
+# Die 222.426 x 177.930 um; the outline never grows
+[[goal]]
+figure = "die_area_um2"
+max    = 39577
