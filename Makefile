@@ -302,6 +302,18 @@ sram-windows:
 	python3 scripts/sram_windows.py $(REPORTS)/sram_paths_$(basename $(notdir $(SRAM_DEF))).txt \
 	  flow/$(DESIGN)/sram_windows.tcl --source "$(SRAM_DEF) with $(SRAM_SPEF)"
 
+# Hold cells of a routed stage by place (region, SRAM channel) and by the
+# endpoint group that they serve (scan in, scan enable, SRAM input, D)
+HOLD_DEF ?= $(BUILD)/11_final.def
+
+hold-buffers:
+	@mkdir -p $(REPORTS) $(BUILD)/logs
+	BUILD=$(BUILD) DEF=$(HOLD_DEF) openroad -no_init -exit scripts/hold_buffers.tcl \
+	  > $(BUILD)/logs/hold_buffers.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/hold_buffers.log; exit 1; }
+	@sed -n '/^Hold buffers/,$$p' $(BUILD)/logs/hold_buffers.log \
+	  | tee $(REPORTS)/hold_buffers_$(basename $(notdir $(HOLD_DEF))).txt
+
 # Workload power and static IR drop of a stage before sign-off, from the
 # activity of the stage netlist on the workload run (a trial's first power
 # figure, and the grid's check before routing)
@@ -330,5 +342,5 @@ signoff: gds leakage scan-enable views
 
 .PHONY: floorplan scan gplace stitch place groute cts route eco final gds picture congestion-map ci signoff \
         leakage scan-enable views handoff check-scan-shift check-reset-rtl check-reset-netlist check-vt-mix \
-        check-floorplan check-overflow check-clock-skew check-lef check-largest4 worst-paths leakage-split sram-paths \
+        check-floorplan check-overflow check-clock-skew check-lef check-largest4 worst-paths leakage-split sram-paths hold-buffers \
         power-estimate
