@@ -178,8 +178,15 @@ if {[info exists output_height]} {
 }
 set_io_pin_constraint -pin_names [port_names $pins_west] -region left:$west_span
 set_io_pin_constraint -pin_names [port_names $pins_east] -region right:$east_span
-set_io_pin_constraint -pin_names [port_names $pins_north] \
-    -region top:[expr {$centre_x - $north_half}]-[expr {$centre_x + $north_half}]
+
+# The AXI4-Lite registers and their pins take the north centre, or the span of
+# the north edge that the level gives them (regs_span, x0 and x1 in um)
+set regs_x0 [expr {$centre_x - $north_half}]
+set regs_x1 [expr {$centre_x + $north_half}]
+if {[info exists regs_span]} {
+    lassign $regs_span regs_x0 regs_x1
+}
+set_io_pin_constraint -pin_names [port_names $pins_north] -region top:$regs_x0-$regs_x1
 
 # Scan pins stay clear of the SRAM group, inputs west of it and outputs east
 set_io_pin_constraint -pin_names [port_names {scan_en scan_in*}] \
@@ -320,10 +327,12 @@ if {$output_south} {
     set backward_x1 [expr {$output_x0 - $gap}]
 }
 
-# AXI4-Lite registers at the north centre
-set regs_height [expr {max(6.0, [cells_area $regs_insts] / $region_density / (2 * $north_half))}]
-make_region regs $regs_insts [expr {$centre_x - $north_half}] [expr {$core_y1 - $regs_height}] \
-    [expr {$centre_x + $north_half}] $core_y1
+# AXI4-Lite registers along the north edge under their pins
+set regs_height [expr {max(6.0, [cells_area $regs_insts] / $region_density / ($regs_x1 - $regs_x0))}]
+if {$input_north && $regs_x0 < $input_x1} {
+    error [format "regs span starts at %.1f um, inside the input strip, which ends at %.1f um" $regs_x0 $input_x1]
+}
+make_region regs $regs_insts $regs_x0 [expr {$core_y1 - $regs_height}] $regs_x1 $core_y1
 
 # ACS arrays take the sides beside the SRAM group, as square as the width allows
 proc array_box {insts x0 x1 y_mid y_min y_max} {
@@ -371,9 +380,12 @@ set backward_box [array_box $backward_insts [expr {$sram_x1 + $sram_halo + $gap}
 lassign $backward_box bx0 by0 bx1 by1
 make_region backward $backward_insts [expr {$bx0 + $backward_x1 - $bx1}] $by0 $backward_x1 $by1
 
-# Combine over the SRAM group, below the registers
+# Combine over the SRAM group, below the registers where they stand above it
 set combine_y0 [expr {$sram_y1 + $sram_halo}]
-set combine_y1 [expr {$core_y1 - $regs_height - $gap}]
+set combine_y1 $core_y1
+if {$regs_x1 > $west_x && $regs_x0 < $sram_x1} {
+    set combine_y1 [expr {$core_y1 - $regs_height - $gap}]
+}
 make_region combine $combine_insts $west_x $combine_y0 $sram_x1 $combine_y1
 
 # Where the level names them, the read registers alone take the north end of

@@ -57,6 +57,15 @@ set output_height   60.0
 set array_density   0.52
 set interface_band  {8.0 40.0}
 
+# The register file stands on the north edge above the empty north-west
+# corner, between the input strip and the combine, with its AXI4-Lite pins
+# over it, and the combine takes the rows up to the north edge. At the north
+# centre its read-data logic took the top rows where the backward array's
+# candidate sums enter the combine, and ten of the overflow edges after hold
+# repair formed a column there (x 149 um), while the corner held no cell.
+# The span fits the 100 AXI4-Lite pins at the 0.5 um pin spacing.
+set regs_span       {8.6 64.6}
+
 # The input strip claims the logic that it shares with the output buffer
 # first, so that no cone pulls a cell across the die
 set region_order    {forward backward combine input output regs}
