@@ -57,14 +57,12 @@ set output_height   60.0
 set array_density   0.52
 set interface_band  {8.0 40.0}
 
-# The register file stands on the north edge above the empty north-west
-# corner, between the input strip and the combine, with its AXI4-Lite pins
-# over it, and the combine takes the rows up to the north edge. At the north
-# centre its read-data logic took the top rows where the backward array's
-# candidate sums enter the combine, and ten of the overflow edges after hold
-# repair formed a column there (x 149 um), while the corner held no cell.
-# The span fits the 100 AXI4-Lite pins at the 0.5 um pin spacing.
-set regs_span       {8.6 64.6}
+# The register file stays at the north centre. On trial H (run R13) it stood
+# above the empty north-west corner (regs_span {8.6 64.6}), which cleared
+# the overflow column at x 149 um, but the clk tree's ungated registers then
+# spread over 85 ps at SS against 52, 771 hold cells served D pins against
+# 165, setup at SS after routing fell from 32.0 to 20.7 ps, and the overflow
+# after hold repair rose from 23 to 30 tracks.
 
 # The input strip claims the logic that it shares with the output buffer
 # first, so that no cone pulls a cell across the die
