@@ -20,11 +20,14 @@ unset_case_analysis [get_ports scan_en]
 # happens in that mode. Hold stays timed.
 set_false_path -setup -from [get_ports scan_en]
 
-# The SRAM clock pins keep the hold uncertainty of every other pin. An extra
-# 20 ps that hold repair kept there from the first routed trial, where the
-# SRAMs were tapped two levels above the registers' leaf nets, is dropped:
-# with the SRAMs on those leaf nets, the early side of each SRAM clock offset
-# window at FF lies 22.8 to 38.6 ps before its offset on the routed block of
-# fc47412, beyond the 20 ps that set the margin. On that block 1,659 of the
-# 3,614 hold cells served the 552 SRAM input pins, 1,653 of them in the SRAM
-# channel (specification, section 14.10).
+# The SRAM clock offset window (specification, section 10) at FF spans the
+# read hold without the SRAM's clock-to-output, whose view is typical only,
+# plus the write hold. On the first routed trial that sum was -0.3 to 19.8 ps
+# for the four macros, so hold repair keeps 20 ps more at the SRAM pins.
+# Setup is unchanged. By the windows of the routed block of fc47412 the
+# margin could go (their early sides lie 22.8 to 38.6 ps before the offsets
+# at FF), and without it hold repair put 1,043 cells on the SRAM inputs
+# against 1,659, but both builds without it (run R13) left setup at SS after
+# routing at 20.7 and 17.3 ps against 32.0 ps, so it stays
+# (specification, section 14.10).
+set_clock_uncertainty -hold [expr {8 + 20}] [get_pins {u_ifec.u_store.u_bank*.u_macro/clk}]

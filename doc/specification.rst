@@ -1102,9 +1102,23 @@ sources ``constraints/func.sdc`` and changes three things:
   mode; sign-off times its setup in mode ``shift`` at the 10 ns period.
   Without it the tree stage reported setup misses on these pins, which no
   mode has.
-- The SRAM clock pins keep 20 ps more hold uncertainty, because the early
-  side of their windows at FF lay within 20 ps of the offsets on the first
-  routed trial.
+- The SRAM clock pins keep 20 ps more hold uncertainty, because on the
+  first routed trial, with the SRAMs tapped two levels above the registers'
+  leaf nets, the early side of their windows at FF lay within 20 ps of the
+  offsets. The extra margin widens only the late side of a window, the
+  write hold at the SRAM inputs. Run R13 judged it again from the windows
+  of R12's routed block, where the SRAMs sit on the leaf nets (section
+  14.9): at FF the early sides lie 22.8 to 38.6 ps before the offsets,
+  beyond the 20 ps that set the margin, so by the windows alone it could
+  go. On that block 1,659 of the 3,614 hold cells served the 552 SRAM
+  input pins, 1,653 of them in the SRAM channel, where 10 of the 23 tracks
+  of overflow after hold repair lay. Without the margin, trial H of R13 put
+  1,043 hold cells on SRAM inputs and left 2 tracks of overflow in the
+  channel. But both builds without it, trial H and R12's floorplan with the
+  margin dropped alone, left setup at SS after routing at 20.7 and 17.3 ps
+  against R12's 32.0 ps: the setup repair after the clock tree, which also
+  weighs hold, took another course from its first pass. The margin
+  therefore stays at 20 ps in release 2.0.
 
 The ECO after routing repairs hold to 12 ps wherever the extracted block
 has less than 10 ps, the aim for the scan-enable pins, and hold repair keeps
