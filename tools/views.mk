@@ -17,15 +17,15 @@ endef
 $(BUILD)/13_leakage.spef: $(BUILD)/14_spef.hash
 	$(call view_session,14_spef,,14_spef)
 
-$(BUILD)/views/ifec.lef: $(BUILD)/14_abstract.hash
+$(BUILD)/views/$(DESIGN).lef: $(BUILD)/14_abstract.hash
 	$(call view_session,14_abstract,,14_abstract)
 
-# ifec_MODE_CORNER.lib
-$(BUILD)/views/ifec_%.lib: $(BUILD)/14_model.hash
+# DESIGN_MODE_CORNER.lib
+$(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/14_model.hash
 	$(call view_session,14_model_$*,MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)),14_model)
 
-$(BUILD)/views/ifec.sdc: $(BUILD)/14_sdc.hash
+$(BUILD)/views/$(DESIGN).sdc: $(BUILD)/14_sdc.hash
 	$(call view_session,14_sdc_func,MODE=func,14_sdc)
 
-$(BUILD)/views/ifec_shift.sdc: $(BUILD)/14_sdc.hash
+$(BUILD)/views/$(DESIGN)_shift.sdc: $(BUILD)/14_sdc.hash
 	$(call view_session,14_sdc_shift,MODE=shift,14_sdc)
