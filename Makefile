@@ -21,6 +21,17 @@ RTL_LIST    := rtl/$(DESIGN).f
 FLOW_CONFIG := flow/$(DESIGN)/config.tcl
 endif
 
+# The database that a level hands off: ifec's scan enable repair of its
+# leakage recovery, and ifec64's leakage recovery, whose layout constraints
+# time the scan enable from the clock tree on
+ifeq ($(DESIGN),ifec)
+HANDOFF_STAGE := 15_scan_enable
+else
+HANDOFF_STAGE := 13_leakage
+endif
+
+export HANDOFF_STAGE
+
 # Layout constraints: a level's own file, where it has one, sources func.sdc
 LAYOUT_SDC := constraints/func.sdc $(wildcard constraints/$(DESIGN)_layout.sdc)
 
@@ -135,42 +146,43 @@ scan-enable: $(BUILD)/15_scan_enable.gds
 # Hand-off views
 # -----------------------------------------------------------------------------
 
-# Every view comes from the scan enable repair of the leakage-recovered
-# database, 15_scan_enable, with the shift constraints that time the enable
+# Every view comes from the level's hand-off database, HANDOFF_STAGE, with
+# the shift constraints that time the scan enable
 VIEWS      = $(BUILD)/views
-VIEW_FILES = $(addprefix $(VIEWS)/ifec,.gds .v .lef .spef .sdc _shift.sdc \
+HANDOFF    = $(BUILD)/$(HANDOFF_STAGE)
+VIEW_FILES = $(addprefix $(VIEWS)/$(DESIGN),.gds .v .lef .spef .sdc _shift.sdc \
                _func_ss.lib _func_ff.lib _shift_ss.lib _shift_ff.lib _vt_mix.rpt)
 
 STAGE_INPUTS_14_spef     = $(LAYOUT_COMMON) $(VIEW_TOOL_FILES) flow/14_spef.tcl $(BUILD)/13_leakage.odb
-STAGE_INPUTS_14_abstract = $(LAYOUT_COMMON) $(VIEW_TOOL_FILES) flow/14_abstract.tcl $(BUILD)/15_scan_enable.odb
+STAGE_INPUTS_14_abstract = $(LAYOUT_COMMON) $(VIEW_TOOL_FILES) flow/14_abstract.tcl $(HANDOFF).odb
 STAGE_INPUTS_14_model    = $(LAYOUT_COMMON) $(VIEW_TOOL_FILES) flow/14_model.tcl constraints/shift_se.sdc \
-                           $(BUILD)/15_scan_enable.odb $(BUILD)/15_scan_enable.spef
+                           $(HANDOFF).odb $(HANDOFF).spef
 STAGE_INPUTS_14_sdc      = $(LAYOUT_COMMON) $(VIEW_TOOL_FILES) flow/14_sdc.tcl constraints/shift_se.sdc \
-                           $(BUILD)/15_scan_enable.odb $(BUILD)/15_scan_enable.spef
+                           $(HANDOFF).odb $(HANDOFF).spef
 
 $(foreach stage,14_spef 14_abstract 14_model 14_sdc, \
   $(eval $(BUILD)/$(stage).hash: $(STAGE_INPUTS_$(stage))))
 
 $(BUILD)/10_eco.spef: $(BUILD)/10_eco.odb ;
 
-$(VIEWS)/ifec.v: $(BUILD)/15_scan_enable.v
-$(VIEWS)/ifec.spef: $(BUILD)/15_scan_enable.spef
-$(VIEWS)/ifec.gds: $(BUILD)/15_scan_enable.gds
-$(VIEWS)/ifec.v $(VIEWS)/ifec.spef $(VIEWS)/ifec.gds:
+$(VIEWS)/$(DESIGN).v: $(HANDOFF).v
+$(VIEWS)/$(DESIGN).spef: $(HANDOFF).spef
+$(VIEWS)/$(DESIGN).gds: $(HANDOFF).gds
+$(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).gds:
 	@mkdir -p $(@D)
 	cp $< $@
 
 # A missed target stops the hand-off, with the report shown
-$(VIEWS)/ifec_vt_mix.rpt: $(BUILD)/15_scan_enable.def scripts/vt_mix_report.py
+$(VIEWS)/$(DESIGN)_vt_mix.rpt: $(HANDOFF).def scripts/vt_mix_report.py
 	@mkdir -p $(@D)
 	python3 scripts/vt_mix_report.py $< > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	@mv $@.new $@
 	@grep -e '^total' -e '^Vt mix' $@
 
 $(VIEWS)/MANIFEST.txt: $(VIEW_FILES) scripts/view_manifest.py
-	python3 scripts/view_manifest.py --design ifec --database 15_scan_enable --output $@ $(VIEW_FILES)
+	python3 scripts/view_manifest.py --design $(DESIGN) --database $(HANDOFF_STAGE) --output $@ $(VIEW_FILES)
 
-views handoff: scan-enable $(VIEWS)/MANIFEST.txt
+views handoff: $(HANDOFF).gds $(VIEWS)/MANIFEST.txt
 	@cat $(VIEWS)/MANIFEST.txt
 
 # -----------------------------------------------------------------------------

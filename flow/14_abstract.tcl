@@ -2,11 +2,17 @@
 # 14_abstract.tcl: LEF abstract with the M7 lane tracks open
 # =============================================================================
 
-source flow/config.tcl
+# The level's settings, and the database that it hands off
+set flow_config flow/config.tcl
+if {[info exists ::env(FLOW_CONFIG)]} {
+    set flow_config $::env(FLOW_CONFIG)
+}
+source $flow_config
+set handoff $::env(HANDOFF_STAGE)
 
 set views $build/views
 file mkdir $views
-read_db $build/15_scan_enable.odb
+read_db $build/$handoff.odb
 
 set block [ord::get_db_block]
 set tech  [$block getTech]

@@ -2,12 +2,18 @@
 # 14_model.tcl: Liberty timing model of one mode and corner
 # =============================================================================
 
-source flow/config.tcl
+# The level's settings, and the database that it hands off
+set flow_config flow/config.tcl
+if {[info exists ::env(FLOW_CONFIG)]} {
+    set flow_config $::env(FLOW_CONFIG)
+}
+source $flow_config
+set handoff $::env(HANDOFF_STAGE)
 
 set mode   $::env(MODE)
 set corner $::env(CORNER)
 
-# The shift mode of release 1.1 times the scan enable
+# The shift mode times the scan enable
 set mode_sdc [dict get {func constraints/func.sdc shift constraints/shift_se.sdc} $mode]
 
 # -----------------------------------------------------------------------------
@@ -20,8 +26,8 @@ set libs [dict get [dict create ss $slow_libs ff $fast_libs] $corner]
 foreach lib $libs {
     read_liberty $lib
 }
-read_db $build/15_scan_enable.odb
-read_spef $build/15_scan_enable.spef
+read_db $build/$handoff.odb
+read_spef $build/$handoff.spef
 
 # -----------------------------------------------------------------------------
 # Constraints without input drivers

@@ -2,11 +2,17 @@
 # 14_sdc.tcl: constraints of one mode as applied to the layout
 # =============================================================================
 
-source flow/config.tcl
+# The level's settings, and the database that it hands off
+set flow_config flow/config.tcl
+if {[info exists ::env(FLOW_CONFIG)]} {
+    set flow_config $::env(FLOW_CONFIG)
+}
+source $flow_config
+set handoff $::env(HANDOFF_STAGE)
 
 set mode $::env(MODE)
 
-# The shift mode of release 1.1 times the scan enable
+# The shift mode times the scan enable
 set mode_sdc [dict get {func constraints/func.sdc shift constraints/shift_se.sdc} $mode]
 
 # -----------------------------------------------------------------------------
@@ -20,9 +26,9 @@ foreach lib $slow_libs {
 foreach lib $fast_libs {
     read_liberty -corner [lindex $corners 1] $lib
 }
-read_db $build/15_scan_enable.odb
+read_db $build/$handoff.odb
 foreach corner $corners {
-    read_spef -corner $corner $build/15_scan_enable.spef
+    read_spef -corner $corner $build/$handoff.spef
 }
 
 # -----------------------------------------------------------------------------
