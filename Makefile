@@ -346,10 +346,12 @@ power-estimate: $(BUILD)/$(POWER_STAGE).odb $(BUILD)/power/$(POWER_STAGE).saif
 ci:
 	scripts/ci.sh
 
-# Rebuilds to GDS, the leakage recovery, the scan enable repair and the
-# hand-off views, then signs off the three databases and runs the own checks
-# on each
+# Rebuilds ifec to GDS, its leakage recovery, its scan enable repair and its
+# hand-off views, then ifec64 to GDS, its global route at placement, its
+# leakage recovery and its views, and signs off the five databases and runs
+# the own checks on each
 signoff: gds leakage scan-enable views
+	$(MAKE) DESIGN=ifec64 groute views
 	scripts/signoff.sh
 
 .PHONY: floorplan scan gplace stitch place groute cts route eco final gds picture congestion-map ci signoff \

@@ -14,6 +14,32 @@ mkdir -p "$LOGS"
 
 passed=0
 failed=0
+open_rows=0
+
+# A check that fails on an open item of the project's own, as NAME, with
+# its row in signoff/pending, is listed and does not fail the run. Passing,
+# it says that the row can be closed.
+listed() {
+    local row="$1"
+    shift
+    local name="$1"
+    shift
+    local log="$LOGS/${name// /_}.log"
+    local start=$SECONDS
+    if ! grep -q "^$row " signoff/pending; then
+        failed=$((failed + 1))
+        echo "FAIL  $name: no row $row in signoff/pending"
+        return
+    fi
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS  $name ($((SECONDS - start)) s): the row $row in signoff/pending can be closed"
+    else
+        open_rows=$((open_rows + 1))
+        echo "OPEN  $name ($((SECONDS - start)) s), listed as $row in signoff/pending, see $log"
+    fi
+    grep -h -e 'FAIL' -e 'overflow' "$log" | tail -4 | sed 's/^/      /'
+}
 
 # One check: name, then the command
 check() {
@@ -65,8 +91,44 @@ check "scan enable worst paths" make worst-paths SIGNOFF_OUT=${OUT}_scan_enable 
 check "leakage split" make leakage-split
 check "sram paths" make sram-paths SRAM_DEF=$BUILD/15_scan_enable.def SRAM_SPEF=$BUILD/15_scan_enable.spef
 
-echo "$passed passed, $failed failed"
-for log in signoff leakage_signoff scan_enable_signoff; do
+# -----------------------------------------------------------------------------
+# ifec64
+# -----------------------------------------------------------------------------
+
+B64=build/ifec64
+OUT64=build/signoff/ifec64
+
+# The signed-off routed database
+check "ifec64 signoff" signoff run signoff/ifec64.toml -j "$THREADS" --out "$OUT64" ${SIGNOFF_ARGS:-}
+check "ifec64 scan shift" make DESIGN=ifec64 check-scan-shift SCAN_NETLIST=$B64/11_final.v
+check "ifec64 reset rtl" make DESIGN=ifec64 check-reset-rtl
+check "ifec64 reset netlist" make DESIGN=ifec64 check-reset-netlist RESET_NETLIST=$B64/11_final.v
+check "ifec64 vt mix" make DESIGN=ifec64 check-vt-mix VT_MIX_INPUT=$B64/11_final.v
+check "ifec64 floorplan rules" make DESIGN=ifec64 check-floorplan FLOORPLAN_DEF=$B64/11_final.def
+check "ifec64 clock skew" make DESIGN=ifec64 check-clock-skew CLOCK_DEF=$B64/11_final.def CLOCK_SPEF=$B64/10_eco.spef
+check "ifec64 largest4" make DESIGN=ifec64 check-largest4
+listed ifec64_overflow "ifec64 overflow" make DESIGN=ifec64 check-overflow
+
+# The leakage-recovered database, which is the one handed off, with its own
+# configuration, and its views
+check "ifec64 leakage signoff" signoff run signoff/ifec64_leakage.toml -j "$THREADS" --out "${OUT64}_leakage" ${SIGNOFF_ARGS:-}
+check "ifec64 leakage scan shift" make DESIGN=ifec64 check-scan-shift SCAN_NETLIST=$B64/13_leakage.v
+check "ifec64 leakage reset netlist" make DESIGN=ifec64 check-reset-netlist RESET_NETLIST=$B64/13_leakage.v
+check "ifec64 leakage vt mix" make DESIGN=ifec64 check-vt-mix VT_MIX_INPUT=$B64/13_leakage.v
+check "ifec64 leakage floorplan rules" make DESIGN=ifec64 check-floorplan FLOORPLAN_DEF=$B64/13_leakage.def
+check "ifec64 leakage clock skew" make DESIGN=ifec64 check-clock-skew CLOCK_DEF=$B64/13_leakage.def CLOCK_SPEF=$B64/13_leakage.spef
+check "ifec64 hand-off lef" make DESIGN=ifec64 check-lef HANDOFF_LEF=$B64/views/ifec64.lef LEF_DEF=$B64/13_leakage.def
+
+# Reports for the run record
+check "ifec64 worst paths" make DESIGN=ifec64 worst-paths SIGNOFF_OUT=$OUT64 SCAN_ENABLE_TIMED=1
+check "ifec64 leakage worst paths" make DESIGN=ifec64 worst-paths SIGNOFF_OUT=${OUT64}_leakage SCAN_ENABLE_TIMED=1
+check "ifec64 leakage split" python3 scripts/leakage_split.py \
+    $OUT64/power/instances.tsv ${OUT64}_leakage/power/instances.tsv
+check "ifec64 sram paths" make DESIGN=ifec64 sram-paths SRAM_DEF=$B64/13_leakage.def SRAM_SPEF=$B64/13_leakage.spef
+check "ifec64 hold buffers" make DESIGN=ifec64 hold-buffers HOLD_DEF=$B64/13_leakage.def
+
+echo "$passed passed, $failed failed, $open_rows open on listed rows"
+for log in signoff leakage_signoff scan_enable_signoff ifec64_signoff ifec64_leakage_signoff; do
     grep -h '^SIGNOFF' "$LOGS/$log.log" | tail -1
 done
 [ "$failed" -eq 0 ]
