@@ -172,6 +172,14 @@ dict for {move count} $moves {
     puts [format "ECO swapped %-8s %6d" $move $count]
 }
 
+# Cells by region, flavour and plan class after the swaps, where a level has
+# a threshold-voltage plan. The plan's flavours no longer hold, since the
+# swaps take cells off them by slack, so the plan is counted, not checked.
+if {[info exists vt_plan] && $vt_plan} {
+    source flow/vt_plan.tcl
+    vt_plan_count $build/reports/13_leakage.vt.rpt
+}
+
 report_corner_timing 13_leakage
 report_stage_timing 13_leakage
 report_check_types -max_slew -max_capacitance -max_fanout -violators
