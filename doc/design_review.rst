@@ -19,8 +19,9 @@ on the handed-off database and a stricter clock check. The plan of the
 64-unit derivative ``ifec64`` was reviewed in the same way before its design
 work, and its five findings (D64-1 to D64-5) are covered by the runs of its
 first trial. Five findings on that trial (P-13 to P-17) are covered by the
-last RTL change and the first full pass of the derivative (run R12); P-14
-is still open.
+last RTL change and the first full pass of the derivative (run R12). Three
+findings on R12 (P-18 to P-20) are covered by run R13, the last attempt at
+P-14, which is still open.
 
 The findings are summarized in the following table. The last column names the
 testbench run, assertion, check or run record that covers each one.
@@ -75,9 +76,9 @@ D64-5  Power reason wrong                         low       Reason corrected: ce
 P-13   Worst path on one register's fan-out       high      Select registers copied by quarter     Bench, coverage, mutants, equivalence
        into 448 read registers                              of the word; combine stage 3 from      proof; 32-unit netlist identical;
                                                             six side-by-side comparisons           ``make check-largest4``; R12 paths
-P-14   Overflow outside the arrays at global      medium    Open: five placement variants          ``make check-overflow`` (fails: 36
-       route                                                missed; overflow listed as pending     tracks at placement, 23 after the
-                                                                                                   trees); R12
+P-14   Overflow outside the arrays at global      medium    Open: five placement variants and      ``make check-overflow`` (fails: 36
+       route                                                trial H missed; listed as the          tracks at placement, 23 after the
+                                                            project's row ``ifec64_overflow``      hold buffers); R12, R13
 P-15   A fifth of the core holds no cell          low       Corners stay empty; the measured       Variants A and G of R12 (longer
                                                             reason in section 14.4 of the          paths, more overflow)
                                                             specification
@@ -86,6 +87,13 @@ P-16   Vt mix moves after the clock trees         medium    Plan restored after 
                                                                                                    the routed netlist (R12)
 P-17   Scan-enable hold reached late by ECO       medium    Layout times ``scan_en`` from the      Scan enable group of the worst-path
                                                             clock tree on; ECO holds 10 ps         tables; sign-off shift mode (R12)
+P-18   Overflow row keyed as a sign-off row       low       Key ``ifec64_overflow``, without a     ``signoff/pending``; ``make signoff``
+                                                            colon                                  runs the check as a listed item
+P-19   Hold buffers crowd the SRAM channel        medium    Counted by place and endpoint group;   ``make hold-buffers`` (R12: 1,659 of
+                                                            SRAM margin judged by the windows,     3,614 on SRAM inputs); trial H and
+                                                            kept for setup (section 14.10)         build S of R13
+P-20   Register file beside the north-edge        medium    Tried at the north-west (trial H);     Global route of trial H (column at
+       overflow column                                      not adopted, setup 11 ps worse         x 149 um gone, 30 tracks); R13
 =====  =========================================  ========  =====================================  ======================================
 
 2 Findings
@@ -453,6 +461,56 @@ extracted block has less than 10 ps. The stage tables and the worst-path
 table of the sign-off run report the scan enable pins as a group: in R12
 the flow reads +40.8 ps at FF after the ECO, and sign-off's shift mode
 reads +50.8 ps at FF and +107.7 ps at SS at the worst pin.
+
+2.27 P-18 Key of the overflow row
+---------------------------------
+
+R12 listed the overflow as ``flow:ifec64_overflow``, which has the form
+NAME:CHECK of a sign-off row, although no sign-off check fails on it. The
+row is now ``ifec64_overflow``, the form of an item of the project's own
+checks, and ``signoff/pending`` says which form is which. ``make signoff``
+runs ``make DESIGN=ifec64 check-overflow`` as a listed item: the run fails
+if the check fails without that row, and reports when the row can be
+closed.
+
+2.28 P-19 Hold buffers and the SRAM channel
+-------------------------------------------
+
+``make hold-buffers`` counts the hold cells of a routed block by place
+(region, SRAM channel or none) and by the pins they serve. On R12's routed
+block 1,659 of the 3,614 hold cells served the 552 SRAM input pins, 1,653
+of them in the SRAM channel, and 1,589 served scan-in pins, 1,013 of those
+in the backward array; scan-enable pins took 4 and functional D pins 165.
+The SRAM group is the one that crowds the channel. Its cause is the SRAM's
+flat 50 ps hold requirement, the SRAM clocks' 18.5 to 24.4 ps lag behind
+the registers at FF and the 20 ps of extra hold uncertainty that
+``constraints/ifec64_layout.sdc`` keeps at the SRAM clock pins. By the
+windows of R12's routed block the extra margin could go, since their early
+sides lie 22.8 to 38.6 ps before the offsets at FF. Without it, trial H put
+1,043 hold cells on SRAM inputs and left 2 tracks of overflow in the
+channel, against 10. But both builds without it (trial H, and build S, R12's
+floorplan with the margin dropped alone) left setup at SS after routing at
+20.7 and 17.3 ps against 32.0 ps, because the setup repair after the clock
+tree took another course from its first pass. The margin stays, with the
+reason in section 14.10 of the specification. The scan-in cells stand
+inside the regions whose chains they serve and were not changed.
+
+2.29 P-20 North-edge seam
+-------------------------
+
+Ten of R12's overflow edges after hold repair formed a column at x 149 um,
+where the candidate sums enter the combine's top row past the register
+file's read-data logic, with the empty north-west corner beside it. Trial H
+of R13 put the register file and its 100 AXI4-Lite pins on the north edge
+above that corner (x 8.6 to 64.6 um) and gave the combine the rows up to
+the north edge. The column went (one edge left at x 152 um), and the
+overflow at placement fell from 36 to 21 tracks. But the clk tree's
+ungated registers then spread over 85 ps at SS against 52, hold repair put
+771 cells on D pins against 165, the overflow rose to 49 tracks after the
+clock trees and 30 after the hold buffers, 25 of them in the backward
+array, and setup at SS after routing fell from 32.0 to 20.7 ps. The trial
+was not adopted, the register file stays at the north centre, and P-14
+stays open with R12's figures as the released layout's.
 
 3 Checked and sound
 ===================

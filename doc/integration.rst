@@ -253,3 +253,118 @@ Static IR drop of the block                1.91% (13.4 mV) on VSS
 
 The chip's own share of the IR budget is what the chip's supply tolerance
 leaves after the block's measured drop.
+
+11 Derivative ifec64
+====================
+
+``ifec64`` is the 64-unit derivative of the slice, which decodes a codeword
+every 31 cycles (section 14 of the specification). It is hardened as one
+flat block of its own, with the same ports, clocks, modes, resets and port
+budgets as ``ifec`` (sections 2 to 5), so that the notes above hold for it
+except where this section says otherwise. The handed-off database of
+release 2.0 is its stage ``13_leakage``: the signed-off routed layout with
+cells swapped to higher threshold flavours, no cell or wire moved. From the
+clock tree on its layout stages time ``scan_en`` into every SE pin, so it
+needs no scan enable repair stage. The figures of this section come from
+the sign-off run of ``ifec64_leakage`` in run R13, unless a line names
+another source.
+
+11.1 Abstract and pins
+----------------------
+
+``make DESIGN=ifec64 views`` writes the views of section 8 into
+``build/ifec64/views/``, named ``ifec64.*``, with the cell name ``ifec64``
+in the GDS, LEF, netlist and Liberty models. The LEF is 222.426 x
+177.930 um. Its 161 pins stand on the die edges as given in the following
+table (coordinates of the pin centres).
+
+=====  ==========================================  =====  =====  ================================
+Edge   Ports                                       Pins   Layer  Span
+=====  ==========================================  =====  =====  ================================
+West   ``clk``, ``rst_n``, ``in_*``                12     M4     y 95.772 to 116.892 um, the
+                                                                 north end of the edge
+East   ``out_*``                                   14     M4     y 55.116 to 61.980 um, the
+                                                                 south end of the edge
+North  ``aclk``, ``aresetn``, ``axi_*``            100    M5     x 71.484 to 151.212 um
+South  ``scan_en``, ``scan_in[15:0]``,             33     M5     x 2.316 to 170.220 um; inputs
+       ``scan_out[15:0]``                                        west of the SRAM group, outputs
+                                                                 east of it
+Top    ``VDD``, ``VSS``                            21     M9     section 11.2
+=====  ==========================================  =====  =====  ================================
+
+The stream pins lie at the ends of their edges, where the input and output
+strips of the floorplan stand, and not at the middle as on ``ifec``.
+
+11.2 Supply pins and the M7 tracks
+----------------------------------
+
+The supply pins are vertical M9 straps, 1.6 um wide, which run from
+y = 2.151 um to y = 175.779 um: 10 ``VDD`` straps centred at x = 14.64 um
+plus multiples of 20.96 um, and 11 ``VSS`` straps centred at x = 4.16 um
+plus multiples of 20.96 um, so the nets alternate every 10.48 um. The chip
+grid must connect to every strap of each net, as section 7 says for
+``ifec``.
+
+The block routes signals on M1 to M7 and leaves every third M7 track free
+for the lane buses, as ``ifec`` does (section 6): the first track at
+x = 0.016 um and every third track after it, at a pitch of 0.192 um, 1,159
+tracks over the whole block. The LEF leaves each of them open over its
+width and the M7 spacing on either side, and obstructs M1 to M9 elsewhere.
+``make DESIGN=ifec64 check-lef`` checks the LEF against the routed layout.
+
+11.3 Clock insertion delay
+--------------------------
+
+The block's clock insertion delay, from the clock pin to the registers, is
+given in the following table for the top's clock budget, from ``make
+DESIGN=ifec64 check-clock-skew`` on ``13_leakage`` with its extracted
+parasitics.
+
+=====  ======  ===========  =====  =========  =========  =========  =======
+Clock  Corner  Sinks        Count  Minimum    Mean       Maximum    Skew
+=====  ======  ===========  =====  =========  =========  =========  =======
+clk    SS      registers    9,875  263.5 ps   280.7 ps   299.0 ps   35.5 ps
+clk    FF      registers    9,875  157.0 ps   171.7 ps   183.8 ps   26.8 ps
+clk    SS      SRAMs        4      317.7 ps   322.3 ps   329.3 ps   11.6 ps
+clk    FF      SRAMs        4      190.2 ps   192.7 ps   196.1 ps   5.8 ps
+aclk   SS      registers    59     299.4 ps   302.6 ps   311.3 ps   11.8 ps
+aclk   FF      registers    59     175.7 ps   178.0 ps   186.0 ps   10.3 ps
+=====  ======  ===========  =====  =========  =========  =========  =======
+
+Sign-off gives a clock latency of 284.4 ps at SS, and counts the port
+budgets from mean arrivals of 260.9 ps (SS) and 161.2 ps (FF) for ``clk``
+and 284.4 ps (SS) and 167.8 ps (FF) for ``aclk``; the scan enable
+requirement of section 5 counts from those ``clk`` figures on this block.
+The timing models contain the insertion delay in their arcs, as on
+``ifec`` (section 8). The two clock pins must meet the 20 ps skew limit of section 3
+at the block pins. Unlike ``ifec``, whose SRAM clocks arrive before the
+registers, the SRAM clock pins of ``ifec64`` hang on the registers' leaf
+nets and arrive 18.5 to 24.4 ps after the mean register arrival at FF and
+37.0 to 48.6 ps after it at SS; section 14.9 of the specification gives
+their windows. The chip need not act on these offsets.
+
+11.4 IR drop
+------------
+
+The block's own static drop, from its M9 pins to its cells at the power of
+the sustained workload with 3 mW for each SRAM, is 1.42% of the supply
+(9.96 mV at 0.7 V) on the worse rail, of the 3% that the specification
+gives the block. The chip must allot the rest of its supply tolerance to
+its own grid, up to those pins, as section 7 says for ``ifec``. The drop
+was measured with every M9 strap held at the supply over its whole length.
+The workload power is 63.57 mW at TT, of which the SRAMs take 21.55 mW.
+
+11.5 What rests on the typical-only SRAM view
+---------------------------------------------
+
+As on ``ifec`` (section 9), the SRAM macro has a typical-only timing and
+power view and no layout. Its cell delays are derated by 10%. The
+following figures of ``ifec64`` rest on that view and are estimates: the
+timing of the SRAM read and write paths at SS and FF (the read paths'
+hold at FF counts the typical clock-to-output of 196 ps), the SRAM clock
+offset windows, whose early side gives that clock-to-output no credit, the
+20 ps of extra hold margin that the layout keeps at the SRAM clock pins,
+the workload power (the SRAMs take a third of it), the IR drop that
+follows from it, and the SRAM share of the leakage (0.516 of 0.545 mW at
+TT 25 C). The GDS does not contain the macro's layout, and DRC and LVS
+treat it as a black box.

@@ -1170,3 +1170,41 @@ The first whole run failed on slew only: delay cells of the hold repair
 after global route drove the ``ce_in`` nets shared by two SRAMs beyond
 0.32 ns at SS. The ECO now repairs the drivers after each hold repair
 while any pin is over its limit.
+
+14.13 Leakage recovery
+----------------------
+
+The hand-off database of ``ifec64`` is the leakage recovery of its routed
+block, made by the stage ``13_leakage`` that ``ifec`` uses: threshold
+swaps only, between flavours that share footprint and pins, so that no
+cell moves and no wire changes. Cells that drive a clock net keep their
+flavour. Every SLVT cell whose worst setup slack leaves a step's margin
+above the floor goes to LVT, then every LVT cell to RVT, in steps of 300
+down to 0 ps, and the swaps of each step are undone on every path that
+falls below the floors of 20 ps setup and 10 ps hold, both modes, SS and
+FF. The hold floor covers the scan-enable pins, which the layout
+constraints of ``ifec64`` time from the clock tree on, this stage
+included.
+
+On the routed block of R12 the stage swapped 32,505 of 86,606 candidate
+cells (406 clock cells kept): 23,957 LVT to RVT, 6,359 SLVT to LVT and
+2,189 SLVT to RVT. Run R13 gives the Vt mix by region and class. The
+results are given in the following table, from sign-off (run R13), at SS
+for setup and FF for hold.
+
+=========================================  ====================  ====================
+Item                                       Routed (R12)          Recovered (R13)
+=========================================  ====================  ====================
+SLVT / LVT / RVT share of cells            9.9 / 48.0 / 42.1%    0.0 / 27.8 / 72.2%
+Setup, func, SS                            +53.8 ps              +22.5 ps
+Hold, func, FF                             +11.6 ps              +12.1 ps
+Scan enable hold, shift, SS / FF           +107.7 / +50.8 ps     +106.3 / +51.2 ps
+Leakage at TT 25 C, cells / SRAMs          0.1231 / 0.5156 mW    0.0290 / 0.5156 mW
+Leakage at TT 25 C, total                  0.6387 mW             0.5446 mW
+Power, workload at TT                      65.03 mW              63.57 mW
+Static IR drop, worse rail                 1.47%                 1.42%
+=========================================  ====================  ====================
+
+The recovery cuts the standard-cell leakage by 76%, and the block's by
+15%, since the four SRAMs hold 95% of the recovered block's leakage and
+their view is typical only.
