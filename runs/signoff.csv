@@ -27,6 +27,20 @@ ifec64,setup_slack_ns,0.053783
 ifec64,synth_cells,75235
 ifec64,timed_endpoints,51680
 ifec64,wire_length_um,880343
+ifec64_leakage,bench_codeword_cycles,31
+ifec64_leakage,bench_latency_cycles,37
+ifec64_leakage,cell_area_um2,12323.6
+ifec64_leakage,core_area_um2,37865.4
+ifec64_leakage,die_area_um2,39576.3
+ifec64_leakage,excepted_endpoints,0
+ifec64_leakage,exceptions,1
+ifec64_leakage,hold_slack_ns,0.012068
+ifec64_leakage,period_ns,1.2048
+ifec64_leakage,power_mw,63.5715
+ifec64_leakage,setup_slack_ns,0.022526
+ifec64_leakage,synth_cells,75235
+ifec64_leakage,timed_endpoints,51680
+ifec64_leakage,wire_length_um,880343
 ifec_leakage,bench_codeword_cycles,62
 ifec_leakage,bench_latency_cycles,65
 ifec_leakage,cell_area_um2,6819.58
