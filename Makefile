@@ -189,9 +189,15 @@ views handoff: $(HANDOFF).gds $(VIEWS)/MANIFEST.txt
 # Picture
 # -----------------------------------------------------------------------------
 
-# Cells coloured by region, on the final placement
+# Cells coloured by region, on the final placement of ifec and on the
+# hand-off database of a derivative level
+ifeq ($(DESIGN),ifec)
 PICTURE_DEF ?= $(BUILD)/11_final.def
 PICTURE     ?= doc/layout.png
+else
+PICTURE_DEF ?= $(HANDOFF).def
+PICTURE     ?= doc/layout_$(DESIGN).png
+endif
 
 $(PICTURE): $(PICTURE_DEF) scripts/layout_picture.py
 	python3 scripts/layout_picture.py $< $@ $(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(KIT_LEFS)))
