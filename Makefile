@@ -357,7 +357,7 @@ ci:
 # leakage recovery and its views, and signs off the five databases and runs
 # the own checks on each
 signoff: gds leakage scan-enable views
-	$(MAKE) DESIGN=ifec64 groute views
+	$(MAKE) DESIGN=ifec64 gds groute views
 	scripts/signoff.sh
 
 .PHONY: floorplan scan gplace stitch place groute cts route eco final gds picture congestion-map ci signoff \
