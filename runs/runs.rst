@@ -10,7 +10,8 @@ are at SS with 5% derates and the specification's uncertainty, in ps, and
 hold is at FF once the clock trees are built (ideal clocks before). Overflow
 is in tracks at global route of the placement (for R12 and R13 also after the clock
 trees and hold buffers). DRC counts the sign-off deck's markers where
-sign-off ran, otherwise the router's.
+sign-off ran, otherwise the router's. R13 and R14 give ``ifec64``'s
+handed-off database; R14 also signed off ``ifec`` with R09's figures.
 
 ===  ==========================  =======  =====  ======  =====  ========  =====  ==========
 Run  Stage reached               Commit   WNS    TNS     Hold   Overflow  DRC    Cell area
@@ -28,4 +29,5 @@ R10  ifec64 trial, global route  57bf45b  -0.4   -0.4    n/a    10        n/a   
 R11  ifec at the head, PASS      a31af01  +15.2  0       +7.6   0         0      6,820 um2
 R12  ifec64 full pass, PASS      fc47412  +53.8  0       +11.6  36, 23    0      12,324 um2
 R13  ifec64 leakage ECO, PASS    1e372c9  +22.5  0       +12.1  36, 23    0      12,324 um2
+R14  release 2.0, PASS           182f04e  +22.5  0       +12.1  36, 23    0      12,324 um2
 ===  ==========================  =======  =====  ======  =====  ========  =====  ==========
