@@ -176,7 +176,8 @@ rest of the supply tolerance to its own grid, up to those pins.
 8 Hand-off views
 ================
 
-The handed-off database of release 1.1 is stage ``15_scan_enable``. It is
+The handed-off database of ``ifec`` in releases 1.1 and 2.0 is stage
+``15_scan_enable``. It is
 the leakage-recovered layout (``13_leakage``: the signed-off routed layout
 with cells swapped to higher threshold flavours, no cell or wire moved) with
 one delay cell added where the scan enable tree starts, and the two nets at
