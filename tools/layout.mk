@@ -5,7 +5,7 @@
 LAYPNR            = laypnr -no_init -exit -threads $(THREADS)
 LAYOUT_SHELL      = $(LAYPNR)
 LAYOUT_TOOL_FILES = tools/layout.mk
-LAYOUT_STAGES     = 2_floorplan 3_scan 4_gplace 5_stitch 6_place 7_groute \
+LAYOUT_STAGES     = 2_floorplan 3_scan 4_gplace 5_stitch 6_place 6_spares 7_groute \
                     8_cts 9_route 10_eco 11_final
 FLOW_HOME        ?= /opt/orfs/flow
 
@@ -23,7 +23,7 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).hash
 	  || { tail -30 $(BUILD)/logs/$(1).log; rm -f $$@; exit 1; }
 	@grep -h -e '^outline' -e '^region' -e '^reserved' -e 'ACS' -e '^wns' -e '^tns' \
 	  -e 'worst slack' -e '^corner' -e '^SRAM' -e '^aclk' -e '^ECO' -e '^router' \
-	  -e '^empty' -e '^scan_en' $(BUILD)/logs/$(1).log || true
+	  -e '^empty' -e '^scan_en' -e '^spares: [0-9]' $(BUILD)/logs/$(1).log || true
 endef
 
 $(foreach stage,$(LAYOUT_STAGES), \
@@ -31,10 +31,11 @@ $(foreach stage,$(LAYOUT_STAGES), \
 
 # The views come with the database. The empty recipe has make look at their
 # dates again, or a later rule takes an old view for current.
-$(foreach stage,6_place 7_groute 8_cts 9_route 10_eco 11_final, \
+$(foreach stage,6_place 6_spares 7_groute 8_cts 9_route 10_eco 11_final, \
   $(eval $(BUILD)/$(stage).def: $(BUILD)/$(stage).odb ;))
 $(BUILD)/11_final.v: $(BUILD)/11_final.odb ;
 $(BUILD)/6_place.v: $(BUILD)/6_place.odb ;
+$(BUILD)/6_spares.v: $(BUILD)/6_spares.odb ;
 
 # Constraint, macro and supply checks on a stage's database
 CHECK_STAGE ?= 5_stitch

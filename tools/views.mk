@@ -29,3 +29,7 @@ $(BUILD)/views/$(DESIGN).sdc: $(BUILD)/14_sdc.hash
 
 $(BUILD)/views/$(DESIGN)_shift.sdc: $(BUILD)/14_sdc.hash
 	$(call view_session,14_sdc_shift,MODE=shift,14_sdc)
+
+# The abstract of the spared base, which the metal-only ECO's must equal
+$(BUILD)/base_views/$(DESIGN).lef: $(BUILD)/14_abstract.hash $(BUILD)/15_scan_enable.odb
+	$(call view_session,14_abstract_base,HANDOFF_STAGE=15_scan_enable VIEWS_DIR=$(BUILD)/base_views,14_abstract)
