@@ -32,6 +32,17 @@ endif
 
 export HANDOFF_STAGE
 
+# Spare cells: ifec's layout from release 2.1 places groups of them once the
+# chains are stitched (6_spares), and the clock trees start from that stage.
+# ifec64 keeps its release 2.0 layout, without spares.
+ifeq ($(DESIGN),ifec)
+PLACED_STAGE := 6_spares
+else
+PLACED_STAGE := 6_place
+endif
+
+export PLACED_STAGE
+
 # Layout constraints: a level's own file, where it has one, sources func.sdc
 LAYOUT_SDC := constraints/func.sdc $(wildcard constraints/$(DESIGN)_layout.sdc)
 
@@ -70,8 +81,9 @@ STAGE_INPUTS_3_scan      = $(LAYOUT_COMMON) flow/3_scan.tcl $(wildcard flow/scan
 STAGE_INPUTS_4_gplace    = $(LAYOUT_COMMON) flow/4_gplace.tcl $(BUILD)/3_scan.odb
 STAGE_INPUTS_5_stitch    = $(LAYOUT_COMMON) flow/5_stitch.tcl $(wildcard flow/scan_stitch.tcl) $(BUILD)/4_gplace.odb
 STAGE_INPUTS_6_place     = $(LAYOUT_COMMON) flow/6_place.tcl $(BUILD)/5_stitch.odb
-STAGE_INPUTS_7_groute    = $(LAYOUT_COMMON) flow/7_groute.tcl $(BUILD)/6_place.odb
-STAGE_INPUTS_8_cts       = $(LAYOUT_COMMON) flow/8_cts.tcl $(BUILD)/6_place.odb
+STAGE_INPUTS_6_spares    = $(LAYOUT_COMMON) flow/6_spares.tcl $(BUILD)/6_place.odb
+STAGE_INPUTS_7_groute    = $(LAYOUT_COMMON) flow/7_groute.tcl $(BUILD)/$(PLACED_STAGE).odb
+STAGE_INPUTS_8_cts       = $(LAYOUT_COMMON) flow/8_cts.tcl $(BUILD)/$(PLACED_STAGE).odb
 STAGE_INPUTS_9_route     = $(LAYOUT_COMMON) flow/9_route.tcl $(BUILD)/8_cts.odb
 STAGE_INPUTS_10_eco      = $(LAYOUT_COMMON) flow/10_eco.tcl $(BUILD)/9_route.odb
 STAGE_INPUTS_11_final    = $(LAYOUT_COMMON) flow/11_final.tcl $(BUILD)/10_eco.odb
@@ -84,6 +96,7 @@ scan:      $(BUILD)/3_scan.odb
 gplace:    $(BUILD)/4_gplace.odb
 stitch:    $(BUILD)/5_stitch.odb
 place:     $(BUILD)/6_place.odb
+spares:    $(BUILD)/6_spares.odb
 groute:    $(BUILD)/7_groute.odb
 cts:       $(BUILD)/8_cts.odb
 route:     $(BUILD)/9_route.odb

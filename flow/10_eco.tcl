@@ -6,6 +6,12 @@ source flow/common.tcl
 open_stage_corners 9_route
 set_built_clocks
 
+# A level may repair slews to a limit under Liberty's, where sign-off's own
+# extraction reads them a few picoseconds slower than the stage
+if {[info exists eco_max_slew]} {
+    set_max_transition $eco_max_slew [current_design]
+}
+
 set block [ord::get_db_block]
 set spef  $build/9_route.spef
 

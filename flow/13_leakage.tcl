@@ -29,10 +29,17 @@ set higher {SL L L R}
 set skipped [concat $fill_cells $tap_master]
 set candidates {}
 set clock_cells 0
+set spare_cells 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name   [$master getName]
     if {[$master isBlock] || $name in $skipped} {
+        continue
+    }
+    # Spare cells keep their flavour: a metal-only ECO cannot change it, and
+    # a spare has no timed pin, so its slack would pass every step
+    if {[is_spare $inst]} {
+        incr spare_cells
         continue
     }
     set clocked 0
@@ -48,7 +55,7 @@ foreach inst [$block getInsts] {
     }
     lappend candidates $inst
 }
-puts "ECO candidates: [llength $candidates], clock cells kept: $clock_cells"
+puts "ECO candidates: [llength $candidates], clock cells kept: $clock_cells, spare cells kept: $spare_cells"
 
 proc twin_of {inst} {
     global db higher

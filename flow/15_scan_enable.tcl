@@ -12,7 +12,9 @@ source flow/common.tcl
 
 # Kept here rather than in config.tcl, whose checksum every earlier stage reads
 set sdc_file       constraints/shift_se.sdc
-set se_hold_margin 10.0
+# Sign-off read the scan enable's hold at FF 6.6 ps below this stage's figure
+# on the release 1.1 layout (7.6 against 14.2 ps), so the stage aims at 20 ps
+set se_hold_margin 20.0
 set se_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set se_fill_window 2.0
 

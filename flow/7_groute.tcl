@@ -3,7 +3,7 @@
 # =============================================================================
 
 source flow/common.tcl
-open_stage 6_place
+open_stage [placed_stage]
 
 set_global_routing_layer_adjustment $signal_bottom-$signal_top $grt_adjustment
 set_global_routing_layer_adjustment M6 $grt_adjustment_m6

@@ -3,7 +3,7 @@
 # =============================================================================
 
 source flow/common.tcl
-open_stage_corners 6_place
+open_stage_corners [placed_stage]
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

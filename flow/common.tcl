@@ -75,6 +75,21 @@ proc save_stage {name {with_def 0}} {
     }
 }
 
+# The placed database that the clock trees and the trial global route start
+# from: 6_spares where the level's make settings run the spare stage
+proc placed_stage {} {
+    if {[info exists ::env(PLACED_STAGE)]} {
+        return $::env(PLACED_STAGE)
+    }
+    return 6_place
+}
+
+# A cell of the spare stage, which no later stage sizes, swaps, moves or
+# removes
+proc is_spare {inst} {
+    return [string match "${::spare_prefix}*" [$inst getName]]
+}
+
 # Instances whose flat names match any of the patterns
 proc find_insts {patterns} {
     set found {}

@@ -161,7 +161,26 @@ set route_iterations 64
 # -----------------------------------------------------------------------------
 
 set eco_rounds      2
-set eco_hold_margin 5.0
+
+# Sign-off read 7.9 ps of hold at FF on the release 1.1 layout, whose stages
+# stopped repairing at 0 ps. The extracted block is repaired to 14 ps wherever
+# any hold slack is under 12 ps, for 10 ps or more in sign-off.
+set eco_hold_floor  12.0
+set eco_hold_margin 14.0
+
+# The hold cells of that repair loaded the scan enable tree's buffers in the
+# combine to 328 ps of slew at SS in sign-off, over the 320 ps limit, where
+# the stage read them under it. Slews are repaired to 300 ps here.
+set eco_max_slew    300.0
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# Instances of the spare stage (flow/6_spares.tcl) carry this prefix. A level
+# has them where its make settings run that stage, and every stage that walks
+# all instances (Vt plan, leakage recovery, hold repair) leaves them alone.
+set spare_prefix    spare_
 
 # -----------------------------------------------------------------------------
 # Final

@@ -438,6 +438,10 @@ proc vt_plan_set {rank} {
             continue
         }
         incr counted
+        # Spare cells keep the flavour that the spare stage gave them
+        if {[is_spare $inst]} {
+            continue
+        }
         set class [expr {[info exists vt_class($inst)] ? [lindex $vt_class($inst) 1] : ""}]
         if {[vt_is_hold_buffer $master]} {
             set class hold
@@ -585,7 +589,7 @@ proc vt_plan_count {report} {
             continue
         }
         set flavour [vt_flavour $master]
-        set region [vt_region_of $inst]
+        set region [expr {[is_spare $inst] ? "spare" : [vt_region_of $inst]}]
         if {![dict exists $by_region $region]} {
             dict set by_region $region $zero
             lappend regions $region
@@ -595,7 +599,7 @@ proc vt_plan_count {report} {
     }
 
     set lines {}
-    lappend lines "Cells by region and flavour (standard cells without taps, fill and decap)"
+    lappend lines "Cells by region and flavour (standard cells without taps, fill and decap; spare cells as their own row)"
     lappend lines [format "%-20s %8s %8s %8s %8s" region RVT LVT SLVT total]
     foreach region $regions {
         lappend lines [vt_count_line $region [dict get $by_region $region]]
@@ -666,7 +670,8 @@ proc vt_plan_check {} {
         }
         set flavour [vt_flavour $master]
         dict incr total $flavour
-        if {$flavour eq "R"} {
+        # Spare flavours follow the spare plan, which its own check judges
+        if {$flavour eq "R" || [is_spare $inst]} {
             continue
         }
         if {[vt_is_hold_buffer $master]} {

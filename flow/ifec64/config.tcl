@@ -139,6 +139,9 @@ set sram_clock_tap   1
 set eco_hold_floor   10.0
 set eco_hold_margin  12.0
 
+# Slews keep Liberty's limit here
+unset eco_max_slew
+
 # Delay cells that the hold repair put on long wires to the SRAM pins broke
 # the slew limit at 141 pins; each round repairs them, and its extraction can
 # show a new one, so the ECO may take up to four rounds
