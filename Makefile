@@ -21,11 +21,12 @@ RTL_LIST    := rtl/$(DESIGN).f
 FLOW_CONFIG := flow/$(DESIGN)/config.tcl
 endif
 
-# The database that a level hands off: ifec's scan enable repair of its
-# leakage recovery, and ifec64's leakage recovery, whose layout constraints
-# time the scan enable from the clock tree on
+# The database that a level hands off: ifec's metal-only ECO of its spared
+# base (the scan enable repair of its leakage recovery), and ifec64's leakage
+# recovery, whose layout constraints time the scan enable from the clock tree
+# on
 ifeq ($(DESIGN),ifec)
-HANDOFF_STAGE := 15_scan_enable
+HANDOFF_STAGE := 16_metal_eco
 else
 HANDOFF_STAGE := 13_leakage
 endif
@@ -121,7 +122,7 @@ $(BUILD)/klayout.lyt: $(ASAP7)/KLayout/asap7.lyt
 	  --lef-files $(KIT_LEFS) --reference-dir $(BUILD)
 
 # The kit has no layout for the SRAM, so its cell is left empty as a black box
-$(BUILD)/11_final.gds $(BUILD)/13_leakage.gds $(BUILD)/15_scan_enable.gds: $(BUILD)/%.gds: $(BUILD)/%.def $(BUILD)/klayout.lyt
+$(BUILD)/11_final.gds $(BUILD)/13_leakage.gds $(BUILD)/15_scan_enable.gds $(BUILD)/16_metal_eco.gds: $(BUILD)/%.gds: $(BUILD)/%.def $(BUILD)/klayout.lyt
 	cd $(BUILD) && GDS_ALLOW_EMPTY='fakeram7_64x256' klayout -zz \
 	  -rd design_name=$(DESIGN) -rd in_def=$*.def -rd in_files="$(KIT_GDS)" \
 	  -rd seal_file= -rd layer_map= -rd tech_file=klayout.lyt -rd out_file=$*.gds \
@@ -197,6 +198,68 @@ $(VIEWS)/MANIFEST.txt: $(VIEW_FILES) scripts/view_manifest.py
 
 views handoff: $(HANDOFF).gds $(VIEWS)/MANIFEST.txt
 	@cat $(VIEWS)/MANIFEST.txt
+
+# -----------------------------------------------------------------------------
+# Patched sources of the metal-only ECO
+# -----------------------------------------------------------------------------
+
+# Release 2.1 changes the function of ifec by the patches in eco/, applied in
+# order to a copy of the RTL, the bench and the models; the frozen sources
+# stay as they are, so that make still rebuilds the spared base from them.
+# The copy is made again when a patch or a copied file changes its content.
+ECO_DIR     = $(BUILD)/eco
+ECO_SRC     = $(ECO_DIR)/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_COPIED  = $(wildcard rtl/*.sv rtl/*.f rtl/model/*.sv tb/*.sv tb/*.f model/*.py) design.json
+
+STAGE_INPUTS_eco_src = $(ECO_PATCHES) $(ECO_COPIED) scripts/eco_design.py
+$(BUILD)/eco_src.hash: $(STAGE_INPUTS_eco_src)
+
+$(ECO_DIR)/design.json: $(BUILD)/eco_src.hash
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
+	sed -i 's|^rtl/|$(ECO_SRC)/rtl/|' $(ECO_SRC)/rtl/files.f
+	python3 scripts/eco_design.py design.json $(ECO_SRC) > $@.new
+	mv $@.new $@
+
+eco-src: $(ECO_DIR)/design.json
+
+# Synthesis of the patched copy, with the level's own settings, which the ECO
+# stage compares with the base's and the ECO's sign-off proves equal to its
+# netlist
+eco-synth: eco-src
+	$(MAKE) BUILD=$(ECO_DIR) RTL_LIST=$(ECO_SRC)/rtl/files.f synth
+
+# -----------------------------------------------------------------------------
+# Metal-only ECO
+# -----------------------------------------------------------------------------
+
+# The registers whose next state the patched synthesis changes, and each
+# change as a gate of the spare mix on the spared base's netlist
+STAGE_INPUTS_eco_edits = scripts/eco_derive.py $(BUILD)/1_synth.v $(ECO_DIR)/1_synth.v \
+                         $(BUILD)/15_scan_enable.v
+$(BUILD)/eco_edits.hash: $(STAGE_INPUTS_eco_edits)
+
+$(ECO_DIR)/edits.txt: $(BUILD)/eco_edits.hash
+	python3 scripts/eco_derive.py --base $(BUILD)/1_synth.v --patched $(ECO_DIR)/1_synth.v \
+	  --database $(BUILD)/15_scan_enable.v --liberty $(LIB_FILES) --output $@.new \
+	  > $(ECO_DIR)/edits.log 2>&1 || { cat $(ECO_DIR)/edits.log; rm -f $@.new; exit 1; }
+	@cut -c1-300 $(ECO_DIR)/edits.log
+	mv $@.new $@
+
+STAGE_INPUTS_16_metal_eco = $(LAYOUT_COMMON) $(ECO_TOOL_FILES) flow/16_metal_eco.tcl scripts/eco_layers.py \
+                            $(ECO_DIR)/edits.txt $(BUILD)/15_scan_enable.odb $(BUILD)/15_scan_enable.spef
+$(BUILD)/16_metal_eco.hash: $(STAGE_INPUTS_16_metal_eco)
+
+# The patched synthesis first, which the stage's inputs read
+metal-eco: eco-synth
+	$(MAKE) $(BUILD)/16_metal_eco.gds
+
+# The ECO's abstract against the spared base's
+check-eco-lef: $(VIEWS)/$(DESIGN).lef $(BUILD)/base_views/$(DESIGN).lef
+	cmp $^ && echo "check_eco_lef: PASS, the hand-off abstract equals the spared base's"
 
 # -----------------------------------------------------------------------------
 # Picture

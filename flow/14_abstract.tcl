@@ -10,7 +10,9 @@ if {[info exists ::env(FLOW_CONFIG)]} {
 source $flow_config
 set handoff $::env(HANDOFF_STAGE)
 
-set views $build/views
+# The spared base's abstract goes to a folder of its own, for the comparison
+# with the ECO's
+set views [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build/views"}]
 file mkdir $views
 read_db $build/$handoff.odb
 

@@ -1,0 +1,166 @@
+# =============================================================================
+# ifec_metal_eco.toml: sign-off of the metal-only ECO, release 2.1
+# =============================================================================
+
+# The spared base's hand-off database (15_scan_enable) with CTRL.ENABLE
+# resetting to 0, made in spare cells and metal only (16_metal_eco). The
+# design is the patched copy of the sources that make builds from eco/.
+
+include = "signoff/ifec.limits.toml"
+design  = "$build/eco/design.json"
+
+# aclk is clk divided by 2 outside the block, with coinciding rising edges
+related_clocks = [["clk", "aclk"]]
+
+[vars]
+build = "build/ifec"
+
+# -----------------------------------------------------------------------------
+# Views
+# -----------------------------------------------------------------------------
+
+# synth is the synthesis of the patched copy, which equiv compares with the
+# ECO's netlist
+[files]
+synth = "$build/eco/1_synth.v"
+def   = "$build/16_metal_eco.def"
+gds   = "$build/16_metal_eco.gds"
+
+[[macro]]
+name  = "fakeram7_64x256"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
+model = ["rtl/model/fakeram7_64x256.sv"]
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift_se.sdc"]
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the layout flow swaps in scan flops and stitches the chains after the first global placement"
+
+# -----------------------------------------------------------------------------
+# Scan ports in functional mode
+# -----------------------------------------------------------------------------
+
+# Timed against clk with the stream budgets of their edge neighbours, as in
+# the sign-off of the spared base
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.48]
+output_ns = [0.0, 0.54]
+
+# -----------------------------------------------------------------------------
+# Netlist structure
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = [
+    "axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]",
+    "axi_wdata[5]", "axi_wdata[6]", "axi_wdata[7]", "axi_wdata[8]",
+    "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]",
+    "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]",
+    "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]",
+    "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]",
+    "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]",
+    "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[1]",
+    "axi_wstrb[2]", "axi_wstrb[3]",
+]
+reason = "registers are word aligned and at most five bits wide, and only the strobe of byte 0 matters"
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers only OKAY (0) or SLVERR (2), so bit 0 of each response is always 0"
+
+# -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+
+[power]
+workload = "test=workload,seed=1"
+
+# -----------------------------------------------------------------------------
+# Frozen layout
+# -----------------------------------------------------------------------------
+
+# The ECO takes one free spare AND2 of the register file's group, connects
+# it between the next-state net of u_regs.ctrl_enable and its D pin with the
+# other input on the register file's reset copy, and routes the four touched
+# nets again on M2 to M4. Every cell keeps its master and place, fill too,
+# and the wires and vias of M1 and from V4 up stay as they were.
+[frozen]
+start  = "$build/15_scan_enable.def"
+keep   = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["M1", "M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
+
+# -----------------------------------------------------------------------------
+# Scan enable target
+# -----------------------------------------------------------------------------
+
+# Scan enable setup and hold met at SS and FF in shift, every SE pin timed
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min    = 0.0
+
+[[goal]]
+figure = "hold_slack_shift_SS_ns"
+min    = 0.0
+
+[[goal]]
+figure = "setup_slack_shift_FF_ns"
+min    = 0.0
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min    = 0.0
+
+# -----------------------------------------------------------------------------
+# Faults
+# -----------------------------------------------------------------------------
+
+# Every full adder, majority and AO32 cell swapped to SLVT, as a blanket timing fix would
+[[fault]]
+name    = "acs_cells_slvt"
+build   = "python3 tests/faults/swap_to_slvt.py build/ifec/16_metal_eco.v FA MAJ AO32"
+command = "make check-vt-mix VT_MIX_INPUT=build/ifec/16_metal_eco.v"
+says    = "vt_mix: FAIL (SLVT"
+needs   = ["build/ifec/16_metal_eco.v"]
+release = true
+
+# A wire-wide obstruction over the reserved M7 track nearest the middle of
+# the hand-off abstract, which then differs from the spared base's
+[[fault]]
+name    = "eco_abstract_changed"
+build   = "python3 tests/faults/block_reserved_track.py build/ifec/views/ifec.lef build/ifec/16_metal_eco.def"
+command = "make check-eco-lef"
+says    = "differ"
+needs   = ["build/ifec/views/ifec.lef", "build/ifec/base_views/ifec.lef", "build/ifec/16_metal_eco.def"]
+release = true
+
+# One SRAM clock pin taken off its own clock buffer onto that buffer's input
+# net, an earlier branch of the tree
+[[fault]]
+name    = "sram_clock_on_early_branch"
+build   = "python3 tests/faults/bypass_clock_buffer.py build/ifec/16_metal_eco.def u_store.u_bank0_low.u_macro clk"
+command = "make check-clock-skew CLOCK_DEF=build/ifec/16_metal_eco.def CLOCK_SPEF=build/ifec/16_metal_eco.spef"
+says    = "clock offset of u_store.u_bank0_low.u_macro"
+needs   = ["build/ifec/16_metal_eco.def", "build/ifec/16_metal_eco.spef"]
+release = true
