@@ -23,6 +23,13 @@ last RTL change and the first full pass of the derivative (run R12). Three
 findings on R12 (P-18 to P-20) are covered by run R13, the last attempt at
 P-14, which is still open.
 
+Release 2.1 makes CTRL.ENABLE of ``ifec`` reset to 0 by a metal-only ECO on
+a new layout of ``ifec`` that carries spare cells. Five findings on that
+change (E-1 to E-5) are covered by the spare stage, the ECO stage and their
+checks, and P-21 by the DRC draws of the ECO's run. P-12, hold at FF below
+10 ps in the sign-off of ``ifec``, is aimed at again on the new layout. Runs
+R15 and R16 give their figures.
+
 The findings are summarized in the following table. The last column names the
 testbench run, assertion, check or run record that covers each one.
 
@@ -73,6 +80,9 @@ D64-4  RVT floor needs the combine RVT            medium    Combine, buffers, ch
                                                             registers and hold buffers RVT
 D64-5  Power reason wrong                         low       Reason corrected: cell count, not      ``make power-estimate`` in R10 (61.3
                                                             activity                               mW, drop 1.86% and 1.38%)
+P-12   Hold at FF of ``ifec`` under 10 ps in      medium    The spared base, a new layout, aims    Sign-off of the spared base, its
+       sign-off (7.9 ps func, 7.6 ps scan                   at 10 ps or more at FF in both modes,  figures beside R09's in
+       enable)                                              scan enable pins included              ``runs/R15_spared_base.rst``
 P-13   Worst path on one register's fan-out       high      Select registers copied by quarter     Bench, coverage, mutants, equivalence
        into 448 read registers                              of the word; combine stage 3 from      proof; 32-unit netlist identical;
                                                             six side-by-side comparisons           ``make check-largest4``; R12 paths
@@ -94,6 +104,26 @@ P-19   Hold buffers crowd the SRAM channel        medium    Counted by place and
                                                             kept for setup (section 14.10)         build S of R13
 P-20   Register file beside the north-edge        medium    Tried at the north-west (trial H);     Global route of trial H (column at
        overflow column                                      not adopted, setup 11 ps worse         x 149 um gone, 30 tracks); R13
+P-21   Release DRC draw may miss every window     medium    Windows with changed wires listed,     ``runs/R16_metal_eco.rst`` (windows
+       that the ECO rerouted                                more draws (``--only drc --seed N``)   judged, seeds of the further draws)
+                                                            until each is judged
+E-1    Leakage stage stops on a dont_touch spare  high      Combinational spares dont_touch,       ``13_leakage`` log and spare class of
+       and takes every other LVT spare to RVT               every stage over all instances skips   the Vt report, ``make check-spares``
+                                                            spares by prefix, ECO clears           on ``6_spares.def`` and the hand-off
+                                                            dont_touch where it uses a spare,      DEF, ECO log of spares used
+                                                            spare flops free of it
+E-2    Spare stage reruns both levels through     medium    Spares in ``ifec`` from 2.1 only,      ``ifec64``'s ``11_final.def`` and
+       shared scripts, and spare flops stop the             stage switched per level, ``ifec64``   ``13_leakage.def`` equal to release
+       stitcher                                             rebuilt byte-identical, spares placed  2.0's in the release run, 16 chains
+                                                            after stitching                        and scan shift test of the spared base
+E-3    Spare mix holds a multiplexer that the     medium    AO and OA gates in the mix, ECO as a   Equivalence check of
+       kit lacks and no AO or OA gate                       gate-level edit in spare functions,    ``signoff/ifec_metal_eco.toml``, the
+                                                            proved equal to the patched RTL        ECO stage's list of edits
+E-4    Pairs after ``aresetn`` said to be         low       Starts dropped from the return of      Patched bench, ``aresetn`` alone in
+       dropped, though an open codeword takes               ENABLE to 0 until ENABLE = 1 is        mid-codeword, bit for bit against the
+       them                                                 written, open codewords complete       reference model
+E-5    Specification and interface still give     low       Reset value given per level and        Register tables against the patched
+       CTRL a reset value of 1                              release in both                        bench's reset-value check
 =====  =========================================  ========  =====================================  ======================================
 
 2 Findings
@@ -362,8 +392,23 @@ rises with its cell count, not with activity. The plan's reason was
 corrected. R10 gives the power of the 64-unit workload on the placed trial
 and the static drop that it gives.
 
-2.22 P-13 Worst path on one register's fan-out
------------------------------------------------
+2.22 P-12 Hold at FF of ifec
+----------------------------
+
+The sign-off of release 1.1 (R09) read 7.9 ps of hold at FF in mode
+``func``, into ``u_regs.write_data[0]``, and 7.6 ps in mode ``shift`` at the
+SE pin of ``u_forward.g_hold.held_metric[192]``. The second is less than the
+10 ps that stage ``15_scan_enable`` aimed for, although the stage's own
+extraction read 14.2 ps at that pin. Release 2.0 handed off the same layout,
+so the item stayed open.
+
+The spared base is a new layout of ``ifec`` and aims at 10 ps or more of
+hold at FF in sign-off in both modes, the scan enable pins included. Its run
+record, ``runs/R15_spared_base.rst``, gives the sign-off hold at FF of each
+mode and of the scan enable pins beside R09's figures.
+
+2.23 P-13 Worst path on one register's fan-out
+----------------------------------------------
 
 At global route of R10's trial the worst path of the block ran from the
 combine's ``tag_slot[0]`` into the bank select of the 448 read registers in
@@ -388,7 +433,7 @@ propagated clocks and extracted parasitics at SS, the read registers' worst
 setup path has +88.0 ps and the combine's stage 3 +32.0 ps, the worst of the
 block in the flow's own timing.
 
-2.23 P-14 Overflow outside the arrays
+2.24 P-14 Overflow outside the arrays
 -------------------------------------
 
 R10's global route left 10 tracks of overflow, 7 over the east end of the
@@ -427,7 +472,7 @@ the register file) rather than at one setting. The item stays open: ``make
 check-overflow`` fails on the backward array at placement, and
 ``signoff/pending`` and the README list it with these figures.
 
-2.24 P-15 Empty corners
+2.25 P-15 Empty corners
 -----------------------
 
 The north-west corner beside the input strip and the south-east corner below
@@ -438,7 +483,7 @@ branch metrics) and -183 ps (G), against +10.7 ps on the frozen floorplan,
 and G more than doubled the overflow. Section 14.4 of the specification gives this as the
 measured reason that the corners stay empty.
 
-2.25 P-16 Vt mix after the clock trees
+2.26 P-16 Vt mix after the clock trees
 --------------------------------------
 
 Clock buffers, hold buffers and repair change the count of each flavour
@@ -449,7 +494,7 @@ buffers off SLVT, counts cells by region, flavour and class into
 of R12 has 9.9% SLVT and 42.1% RVT cells (``make check-vt-mix``), its clock
 buffers are LVT and its 3,614 hold buffers RVT.
 
-2.26 P-17 Scan-enable hold designed in
+2.27 P-17 Scan-enable hold designed in
 --------------------------------------
 
 ``ifec`` reached +7.6 ps of scan-enable hold at FF only by a late ECO. From
@@ -462,7 +507,7 @@ table of the sign-off run report the scan enable pins as a group: in R12
 the flow reads +40.8 ps at FF after the ECO, and sign-off's shift mode
 reads +50.8 ps at FF and +107.7 ps at SS at the worst pin.
 
-2.27 P-18 Key of the overflow row
+2.28 P-18 Key of the overflow row
 ---------------------------------
 
 R12 listed the overflow as ``flow:ifec64_overflow``, which has the form
@@ -473,7 +518,7 @@ runs ``make DESIGN=ifec64 check-overflow`` as a listed item: the run fails
 if the check fails without that row, and reports when the row can be
 closed.
 
-2.28 P-19 Hold buffers and the SRAM channel
+2.29 P-19 Hold buffers and the SRAM channel
 -------------------------------------------
 
 ``make hold-buffers`` counts the hold cells of a routed block by place
@@ -495,7 +540,7 @@ tree took another course from its first pass. The margin stays, with the
 reason in section 14.10 of the specification. The scan-in cells stand
 inside the regions whose chains they serve and were not changed.
 
-2.29 P-20 North-edge seam
+2.30 P-20 North-edge seam
 -------------------------
 
 Ten of R12's overflow edges after hold repair formed a column at x 149 um,
@@ -511,6 +556,92 @@ clock trees and 30 after the hold buffers, 25 of them in the backward
 array, and setup at SS after routing fell from 32.0 to 20.7 ps. The trial
 was not adopted, the register file stays at the north centre, and P-14
 stays open with R12's figures as the released layout's.
+
+2.31 P-21 DRC of the ECO's wires
+--------------------------------
+
+The drc check of sign-off judges a drawn fifth of the die's windows (61 of
+304 on ``ifec``). The ECO reroutes a few nets in a small part of the die, so
+the release draw may miss every window that holds the ECO's changed wires,
+and those wires would pass unjudged.
+
+The ECO's run record says which of the windows that hold changed wires the
+release run judged. Further draws (``--only drc --seed N``, each with its
+own ``--out``) are run until every such window has been judged, and the
+record lists their seeds. ``runs/R16_metal_eco.rst`` gives the windows and
+the seeds.
+
+2.32 E-1 Spare cells in the leakage stage
+-----------------------------------------
+
+A swap of a cell with dont_touch stops the leakage stage, so dont_touch
+spares would stop it. Without dont_touch, a spare, which has no timed pin,
+reads unbounded slack, and the stage would take every LVT spare of the
+arrays to RVT, a flavour that no metal-only ECO can undo.
+
+The combinational spares and the tie nets keep dont_touch, so that repair
+neither sizes nor removes them, and the stages that walk all instances and
+change cells (leakage recovery, Vt plan) skip spares by the prefix
+``spare_``. Hold repair cannot take a spare: the combinational ones are
+dont_touch and the flip-flops are on no timed path. The ECO clears dont_touch only on the spares that it uses. The
+spare flip-flops go without dont_touch, since the clock tree builder stops
+on one, and their tied inputs keep them off every timed path. The log of
+``13_leakage`` counts the spare cells kept, and the Vt report lists spares
+as their own class. ``make check-spares`` must give the same counts by
+master and flavour on ``6_spares.def`` and on the hand-off DEF, and the ECO
+stage logs every spare that it uses.
+
+2.33 E-2 Spare stage and the shared scripts
+-------------------------------------------
+
+The spare stage changes layout scripts that both levels share, so every
+stage of both levels runs again, and the released layout of ``ifec64``
+could change with them. A spare flip-flop placed before the chains are
+stitched stops the stitcher.
+
+Spares are part of the layout of ``ifec`` from release 2.1 only, and the
+level's make settings switch the stage on (``PLACED_STAGE``). ``ifec64``
+must rebuild byte-identical to release 2.0. The spares are placed once the
+chains are stitched and the cells are legal. In the release run the
+``11_final.def`` and ``13_leakage.def`` of ``ifec64`` must be byte-identical
+to release 2.0's, and the spared base must have 16 chains and pass the scan
+shift test.
+
+2.34 E-3 Spare mix against the kit
+----------------------------------
+
+The spare mix held a multiplexer, which the kit lacks, and none of the AO
+and OA gates from which synthesis builds the register file's next-state
+logic. The D pin of ``u_regs.ctrl_enable``, for one, is driven by an AO221
+whose cone holds an AO21.
+
+AO21, OA21, AOI22 and OAI22 now stand in the mix (section 15.1 of the
+specification). The ECO is written as a gate-level edit in spare functions
+and proved equal to the synthesized patched RTL. The equivalence check of
+``signoff/ifec_metal_eco.toml`` and the ECO stage's list of edits cover it.
+
+2.35 E-4 Pairs after a register reset
+-------------------------------------
+
+The change was first described as dropping every pair after ``aresetn``.
+But ``aresetn`` does not reset the ``clk`` domain, and a codeword opened
+before the reset takes its remaining pairs whatever CTRL holds, so it is
+decoded.
+
+Section 7 of the specification and section 4.2 of the interface
+specification now give the rule. A start taken once CTRL.ENABLE has returned
+to 0 is dropped until ENABLE = 1 is written, and a codeword opened earlier
+takes its remaining pairs. The patched testbench runs ``aresetn`` alone in
+mid-codeword and compares every output bit for bit with the reference model.
+
+2.36 E-5 CTRL reset value in the documents
+------------------------------------------
+
+The register map of the specification gave CTRL a reset value of 1 for every
+level, and the interface specification's reset table referred to it. Both
+now give the value by level and release, 0 for the hand-off of ``ifec`` in
+release 2.1 and 1 for the releases before it and for ``ifec64``. The patched
+testbench's reset-value check covers the tables.
 
 3 Checked and sound
 ===================

@@ -97,7 +97,18 @@ one taken at the next ``aclk`` edge returns the cleared count.
 3.2 Register map
 ----------------
 
-The register map is in section 6 of the specification.
+The register map is in section 6 of the specification. The reset values, and
+the reset that loads each of them, are given in the following table.
+
+===========  =====  ===========  ===================================================
+Register     Reset  Loaded by    Level and release
+===========  =====  ===========  ===================================================
+CTRL         0      ``aresetn``  ``ifec`` from the hand-off of release 2.1
+CTRL         1      ``aresetn``  ``ifec`` releases 1.0, 1.1 and 2.0, and ``ifec64``
+CLIP         31     ``aresetn``  Every level and release
+CODEWORDS    0      ``rst_n``    Every level and release
+CORRECTED    0      ``rst_n``    Every level and release
+===========  =====  ===========  ===================================================
 
 4 Resets
 ========
@@ -139,9 +150,16 @@ AXI4-Lite outputs    Valids, data and responses are 0 after edges E' to X'. A
                      master to be in reset too. Pending responses are dropped.
 AXI4-Lite readies    0 after edges E' to X'-1, and high again after edge X' unless
                      the core reset holds them, so a request can be taken at X'+1.
-CTRL, CLIP           Return to their reset values at edges E'+1 to X'.
-Streams, counters    Unchanged; codewords in flight are decoded with the CTRL and
-                     CLIP values that they sampled.
+CTRL, CLIP           Return to their reset values (section 3.2) at edges E'+1 to X'
+                     and hold them in the cycle after X'. A read taken at X'+1
+                     returns them, and a write lands at X'+2 at the earliest.
+Streams, counters    Not reset. A codeword whose start was taken at edge E'+1 or
+                     earlier with ENABLE at 1 takes its remaining pairs, if any, and
+                     is decoded with the CTRL and CLIP values that it sampled. A start
+                     taken after E'+1 sees the reset value of ENABLE. Where that is
+                     0, it is dropped, as is every later start until ENABLE = 1 is
+                     written, and the first start taken after the edge of that
+                     write is decoded.
 ===================  ================================================================
 
 5 Timing at the pins

@@ -31,6 +31,14 @@ Memories                                four ``fakeram7_64x256`` (64 words of 25
 Sign-off corners                        SS 0.63 V 100 C, FF, TT 25 C for leakage
 ======================================  ===============================================
 
+From release 2.1 CTRL.ENABLE of ``ifec`` resets to 0, so that the chip's lane
+controller can hold every slice idle through link training and enable the 64
+slices of a lane once the lane is locked. With ENABLE resetting to 1, every
+slice decoded the training patterns after each reset, counted them in
+CODEWORDS and CORRECTED and spent power on them. The change is made in metal only
+(section 16) on a new layout of ``ifec`` that carries spare cells (section
+15). ``ifec64`` keeps its release 2.0 layout and function.
+
 2 Code
 ======
 
@@ -352,12 +360,25 @@ byte addresses, and bits 1:0 of the address are ignored.
 ======  ==========  ======  ======  ============  =====================================================
 Offset  Name        Access  Width   Reset         Function
 ======  ==========  ======  ======  ============  =====================================================
-0x00    CTRL        RW      1       1             Bit 0 ENABLE: new codewords are decoded
+0x00    CTRL        RW      1       0 or 1        Bit 0 ENABLE: new codewords are decoded
 0x04    CLIP        RW      5       31            Output clip level; a write of 0 stores 1
 0x08    CODEWORDS   R, W    32      0             Codewords sent in full; wraps; a write clears it
 0x0C    CORRECTED   R, W    32      0             Information bits whose decision differs from the
                                                   channel sign; saturates; a write clears it
 ======  ==========  ======  ======  ============  =====================================================
+
+The reset value of CTRL depends on the level and the release, as given in
+the following table. CLIP resets to 31 and the counters to 0 in every level
+and release.
+
+==============================================  ==========
+Level and release                               CTRL reset
+==============================================  ==========
+``ifec``, releases 1.0, 1.1 and 2.0             1
+``ifec``, spared base of release 2.1            1
+``ifec``, hand-off of release 2.1               0
+``ifec64``, with its release 2.0 layout         1
+==============================================  ==========
 
 CTRL and CLIP are written when WSTRB bit 0 is 1, and keep their value
 otherwise. A write to a counter clears it whatever WSTRB holds. Unused bits
@@ -368,6 +389,11 @@ takes its start pair, and the codeword keeps those values to its last output.
 A start pair sees the register as it stood before its edge, so a write at
 edge w applies to starts taken at w+1 or later. CLIP takes bits 4:0 of the
 write data, and a value of 0 there stores 1.
+
+Where CTRL resets to 0, a start taken once ENABLE has returned to 0 in a
+reset is dropped, as for any disabled codeword, until software writes
+ENABLE = 1. By the rule above, a start taken at the edge of that write still
+sees 0 and is dropped, and the first start taken after that edge is decoded.
 
 CODEWORDS counts up at the edge that loads the last pair of a codeword into
 the output register, one edge before the receiver takes it. CORRECTED adds,
@@ -397,13 +423,32 @@ holds every AXI4-Lite ready output low. A request accepted at the ``aclk``
 edge at which the core reset is first seen completes normally and reads the
 counters as they were before the reset.
 
+``aresetn`` alone returns CTRL and CLIP to their reset values at the ``aclk``
+edges E'+1 to X' of section 4.2 of doc/interface.rst, one edge behind the
+pin, and the ``clk`` domain runs on. Every ``aclk`` edge is also a ``clk``
+edge. In mid-traffic, a start taken at edge E'+1 or earlier sees CTRL as it
+stood before the reset. If ENABLE was 1 there, its codeword takes its
+remaining pairs, whatever their edges, and is decoded with the CTRL and CLIP
+values that it sampled. A start taken after edge E'+1 sees the reset value
+of ENABLE. In ``ifec`` from the hand-off of release 2.1 that is 0, and such
+starts are dropped until the enabling write of section 6. In the other
+levels and releases it is 1, and such starts are decoded.
+
+In the first ``aclk`` cycle after ``aresetn`` ends, after edge X', CTRL and
+CLIP still hold their reset values. A read of CTRL can be taken at X'+1 at
+the earliest and returns its reset value, 0x00000000 in ``ifec`` from the
+hand-off of release 2.1 and 0x00000001 in the other levels and releases. A
+write requested at X'+1 lands at X'+2 at the earliest, so the first start
+after the reset that such an ``ifec`` can decode is taken after edge X'+2.
+
 8 Test
 ======
 
-Every flip-flop is a scan flip-flop on one of 16 chains, one of them for
-``aclk``. ``scan_en`` drives the test enable of every clock gate. The scan
-ports stand in the RTL with ``scan_out`` tied low, and chains are stitched
-after the first global placement.
+Every flip-flop of the netlist is a scan flip-flop on one of 16 chains, one
+of them for ``aclk``. The spare flip-flops of section 15 are on no chain.
+``scan_en`` drives the test enable of every clock gate. The scan ports stand
+in the RTL with ``scan_out`` tied low, and chains are stitched after the
+first global placement.
 
 9 Floorplan
 ===========
@@ -744,6 +789,9 @@ Bank, slot and SRAM use               5.5      Assertions on SRAM read and write
 Registers                             6        Register run (reset values, WSTRB, a CLIP write of 0, unmapped
                                                addresses, counter clears, a clear and an increment in one
                                                cycle, counters preset near the top of their range)
+CTRL reset value of release 2.1       6, 7     Reset-value check of the patched testbench, and its
+                                               ``aresetn``-alone run in mid-codeword compared bit for bit
+                                               with the reference model
 CTRL and CLIP sampling                6        ENABLE and CLIP changed between and within codewords
 AXI4-Lite collisions                  6        Reads and writes of one register meeting at one edge and at
                                                adjacent edges, in both orders
@@ -764,6 +812,12 @@ Crossing uncertainty                  10       Sign-off timing of the paths betw
 ACS loop                              11       Loop report of every placed or routed run
 Vt mix and leakage                    12       Vt-mix count of the signed-off netlist, leakage at TT 25 C
                                                before and after the recovery
+Spare cells                           15       ``make check-spares`` on ``6_spares.def`` and the hand-off DEF,
+                                               spare cells kept in the log of ``13_leakage``, spare class of
+                                               the Vt report, 16 chains and the scan shift test
+Metal-only ECO                        16       Sign-off of ``signoff/ifec_metal_eco.toml`` (equivalence with
+                                               the synthesized patched RTL, patched testbench), LEF equal to
+                                               the spared base's, DRC of every window with changed wires
 ====================================  =======  ==================================================================
 
 The RTL assertions are judged only after the registered copy of ``rst_n`` has
@@ -787,8 +841,9 @@ map, the SRAMs and the sign-off corners are those of ``ifec``. The level is
 built with ``make DESIGN=ifec64`` in ``build/ifec64`` from ``rtl/ifec64.f``
 and the settings of ``flow/ifec64/config.tcl`` over those of ``ifec``, and it
 is signed off by ``signoff/ifec64.toml`` against the limits of
-``signoff/ifec64.limits.toml``. Its main figures are given in the following
-table.
+``signoff/ifec64.limits.toml``. It keeps the frozen RTL, in which CTRL resets
+to 1, and its release 2.0 layout without spare cells. Its main figures are
+given in the following table.
 
 ======================================  ===============================================
 Item                                    Value
@@ -1208,3 +1263,187 @@ Static IR drop, worse rail                 1.47%                 1.42%
 The recovery cuts the standard-cell leakage by 76%, and the block's by
 15%, since the four SRAMs hold 95% of the recovered block's leakage and
 their view is typical only.
+
+15 Spare cells
+==============
+
+From release 2.1 the layout of ``ifec`` carries groups of spare cells, so
+that a change of function can be made in metal only, as on a taped-out
+block. The first such layout, the spared base, is built from the frozen RTL
+and the same synthesized netlist as release 2.0 and keeps the old function.
+Section 16 makes the change of release 2.1 on it. ``ifec64`` has no spare
+cells.
+
+15.1 Mix
+--------
+
+Every group holds the 13 cells of the following table and one TIELOx1,
+whose output ties every input of the group low. The outputs are left open.
+
+=========  =====  ==========================================================
+Cell       Count  Use in an edit
+=========  =====  ==========================================================
+INVx1      2      Polarity of a net or of a select
+NAND2x1    1      General logic
+NOR2x1     1      General logic
+AND2x2     1      Holding a net at 0 under a condition
+OR2x2      1      Holding a net at 1 under a condition
+AO21x1     1      Load, hold and reset terms of a register's next state
+OA21x2     1      Load, hold and reset terms of a register's next state
+AOI22x1    1      Two-way select, with one inverter
+OAI22x1    1      Two-way select, with one inverter
+XOR2x2     1      Counter, compare and parity bits
+BUFx2      1      Drive of a longer edit net, split of a fan-out
+SDFHx1     1      An added register, of the design's scan flop kind
+=========  =====  ==========================================================
+
+The register file, the counters, the control and the stream buffers are
+built from these functions. The kit has no multiplexer, and synthesis builds
+the next-state logic of the registers from AO and OA gates (the D pin of
+``u_regs.ctrl_enable`` is driven by an AO221 whose cone holds an AO21), so
+AO and OA gates stand in the mix. A select made from AOI22 or OAI22 needs an
+inverter, and the second inverter serves a change of polarity in the same
+group. NAND2 and NOR2 with the inverters make any small function that the
+other cells do not.
+
+15.2 Placement and pitch
+------------------------
+
+Each zone takes a grid of points at its pitch, round(side / pitch) points
+along each side and at least one, at the centres of equal parts. The free
+area outside every region, the SRAM channel and the SRAMs takes the points
+of a 20 um grid over the core that lie at least half a pitch from those
+boxes. The cells of a group go to the free sites nearest its point, found
+from the rows and the cells, SRAM halos and blockages on them, within 12 um
+of the point and inside the zone. The widest cell is placed first, so that
+the flip-flop stands nearest the point. The zones and the groups of the
+first build are given in the following table.
+
+==============  ====================  =====  =======  ======
+Zone            Size                  Pitch  Flavour  Groups
+==============  ====================  =====  =======  ======
+Register file   80.0 x 6.0 um         20 um  RVT      4
+Input strip     6.0 x 147.4 um        20 um  RVT      7
+Output strip    9.0 x 73.7 um         20 um  RVT      4
+SRAM channel    21.6 x 94.5 um        20 um  RVT      5
+Free area       outside the others    20 um  RVT      6
+Forward array   34.2 x 70.1 um        40 um  LVT      2
+Backward array  30.8 x 102.6 um       40 um  LVT      3
+Combine         92.4 x 42.6 um        40 um  RVT      2
+Total                                                 33
+==============  ====================  =====  =======  ======
+
+The register file, the strips and the SRAM channel hold the control, the
+counters and the stream and SRAM interfaces, the logic that a change of
+function is most likely to touch, and they take a pitch of 20 um. A point
+then serves a part of its zone about 20 um long, whose farthest place lies
+half its diagonal from the point. The strips and the register file are 6 to
+9 um wide, which gives 10.2 to 11.0 um, and the parts of the SRAM channel,
+21.6 x 18.9 um, give 14.4 um. Every register in these zones therefore lies
+within about 15 um of a group's point, around which the group's cells stand.
+
+The arrays and the combine are regular datapaths. A change inside an ACS
+unit or a max tree would repeat over 32 units or many bits, which a few
+spare cells cannot make, so their groups serve the control and select logic
+of the region, and a pitch of 40 um, a quarter of the density, is enough.
+Their parts are 30.8 to 46.2 um on a side, and a register lies within about
+25 um of a group's point in the arrays and 31 um in the combine. At 20 um
+these three regions would take 28 groups in place of 7, and the block 54
+groups, 756 cells or 1.7% of its cells.
+
+The first build placed 33 groups of 14 cells, 462 cells in all, 1.02% of the
+45,436 standard cells of ``6_spares`` without taps. At that share the spares
+add little leakage, since the standard cells hold about 2% of the block's
+leakage (0.0122 of 0.5278 mW, run R09). ``make check-spares`` counts the
+spares by region, master and flavour and gives the largest distance from any
+register to the nearest spare of each function. Run R15 gives its figures
+for the spared base.
+
+15.3 Flavour
+------------
+
+Spare cells are RVT outside the arrays and LVT in the forward and backward
+arrays. A flavour lies in the layers below the metal, so a metal-only ECO
+cannot change it, and a spare must already be as fast as the cells of the
+paths that it may join. The cells of the arrays are LVT, with SLVT on the
+loop paths, and the rest of the block is RVT (section 12). The Vt plan and
+the leakage recovery keep the flavour of every spare (section 15.4).
+
+15.4 Rules in the flow
+----------------------
+
+The stage ``6_spares`` runs between ``6_place`` and the clock trees, once the
+scan chains are stitched and the cells are legal, because the stitcher would
+otherwise try to chain the spare flip-flops. Global route and the clock
+trees start from the placed stage that the level's make settings name
+(``PLACED_STAGE``), ``6_spares`` for ``ifec`` and ``6_place`` for
+``ifec64``, so ``ifec64`` keeps its release 2.0 layout byte for byte. The
+rules that the spares keep through the later stages are given in the
+following table.
+
+==============================  ==================================================================
+Item                            Rule
+==============================  ==================================================================
+Names                           ``spare_gNN_<function>``, tie net ``spare_gNN_lo``
+Placement                       FIXED (FIRM in the database), never moved
+Combinational spares, tie nets  dont_touch, so that repair neither sizes nor removes them
+Spare flip-flops                Without dont_touch or a scan chain, CLK, D, SI and SE tied low
+Stages over all instances       The leakage recovery ``13_leakage`` and the Vt plan skip the
+                                spares by the prefix ``spare_``. Hold repair cannot take them.
+Counts                          In the Vt mix and the cell count of the signed-off netlist,
+                                reported as their own class
+==============================  ==================================================================
+
+The clock tree builder stops on a flip-flop with dont_touch, so the spare
+flip-flops go without it. With every input tied low they have no clock, the
+tree builder ignores them and no path through them is timed, so no repair
+takes them either. A register that an ECO makes from a spare flip-flop is
+not on a chain and is not scan-tested. A spare has no timed pin and its
+slack reads unbounded, so the leakage recovery would take every LVT spare to
+RVT, and a swap of a dont_touch cell stops that stage. Every stage that
+walks all instances therefore leaves the spares alone by name. An ECO clears
+dont_touch only on the spares that it uses (section 16).
+
+16 Metal-only ECO
+=================
+
+The change of release 2.1 is made on the spared base in spare cells and
+metal only, as on a taped-out block. It is a patch set in ``eco/`` that make
+applies in order to a copy of the sources (``make eco-src``). The frozen
+sources stay as they are, and the spared base is still built from them.
+``eco/01_ctrl_enable_reset_rtl.patch`` changes the reset value in
+``rtl/ifec_regs.sv`` to ``ctrl_enable <= 1'b0`` under
+``!register_reset_copy``. ``eco/02_ctrl_enable_reset_bench.patch`` changes
+the testbench, whose register model holds the reset value of CTRL. Neither
+reference model holds register state (``tb/ifec_ref_model.sv`` decodes, and
+``model/ifec_model.py`` takes ENABLE for each start as an input), so neither
+is patched.
+
+The stage ``16_metal_eco`` starts from the spared base's hand-off database,
+``15_scan_enable``, and takes the following steps.
+
+1. It synthesizes the patched copy (``make eco-synth``) and compares the
+   next state of every register of the two syntheses on 1,024 random
+   patterns of their cone inputs. Synthesis of the patched copy restructures
+   logic far from the change, so the cones are compared by function. Only
+   ``u_regs.ctrl_enable`` differs, and its old and new next states are then
+   compared exactly over its ten cone inputs. The netlist of
+   ``15_scan_enable`` must hold the old function at the register.
+2. It writes the change as a gate-level edit in spare functions. For release
+   2.1 that is one AND2 between the register's next-state net and its D
+   pin, with the other input on the register file's reset copy. The copy is
+   active low, so AND(next, ``register_reset_copy``) gives the next state
+   while the copy is 1 and 0 while it is 0.
+3. It takes the free spare AND2 nearest the register, clears its dont_touch
+   and reconnects its pins.
+4. It reroutes only the touched nets and holds the wires of every other net.
+   It aims to change only M1 to M4 and their vias. No cell is added, moved,
+   removed or resized.
+
+The ECO has its own sign-off configuration, ``signoff/ifec_metal_eco.toml``,
+with the limits of ``ifec``. It proves the ECO netlist equal to the
+synthesized patched RTL and runs the patched testbench. The ECO database is
+the hand-off of ``ifec`` in release 2.1. Its views (GDS, LEF, Liberty,
+netlist, SPEF, SDC) are written from it, and its LEF must equal the spared
+base's. Run R16 (``runs/R16_metal_eco.rst``) gives the edits, the spare that
+was used, the layers changed and the DRC windows judged.
