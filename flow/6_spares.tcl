@@ -182,6 +182,55 @@ foreach {zone pitch flavour} $zone_plan {
     puts [format "spares: zone %-12s pitch %4.1f um, flavour %s, %d groups" $zone $pitch $flavour [llength $points]]
 }
 
+# The free area is no box, and its grid leaves registers beside the SRAM
+# columns and the arrays far from every point. A register of the free area
+# farther than free_reach from every point takes a point of its own, the
+# farthest first, until none is left.
+set free_reach 13.0
+set free_registers {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [$inst getGroup] ne "NULL"} {
+        continue
+    }
+    if {[string match ICG* [$master getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {![inside $x $y $channel_box]} {
+        lappend free_registers [list $x $y]
+    }
+}
+set added 0
+while 1 {
+    set farthest ""
+    set farthest_distance $free_reach
+    foreach register $free_registers {
+        lassign $register x y
+        set nearest 1e9
+        foreach group $groups {
+            lassign $group zone flavour px py
+            set nearest [expr {min($nearest, hypot($x - $px, $y - $py))}]
+        }
+        if {$nearest > $farthest_distance} {
+            set farthest $register
+            set farthest_distance $nearest
+        }
+    }
+    if {$farthest eq ""} {
+        break
+    }
+    lappend groups [list free R {*}$farthest]
+    incr added
+    if {$added > 20} {
+        error "spares: the free area needs more than 20 added groups"
+    }
+}
+puts [format "spares: zone %-12s %d groups added for %d registers beyond %.1f um" free $added \
+    [llength $free_registers] $free_reach]
+
 # -----------------------------------------------------------------------------
 # Free sites
 # -----------------------------------------------------------------------------
