@@ -19,7 +19,9 @@ COLOURS = {
 }
 MACRO  = (60, 60, 160)
 EMPTY  = (18, 18, 18)
+SPARE  = (255, 255, 255)
 SKIP   = re.compile(r"^(FILLER|TAPCELL|DECAP)")
+GROUP  = re.compile(r"^spare_g(\d+)_\w+$")
 
 
 def lef_sizes(paths):
@@ -63,6 +65,14 @@ def read_def(path):
                         break
                     groups[member] = words[1]
     return die, cells, groups
+
+
+# Outline of a box in pixels, clipped to the picture
+def outline(pixels, width, height, left, top, right, bottom, colour):
+    for row in range(max(0, top), min(height, bottom + 1)):
+        for column in range(max(0, left), min(width, right + 1)):
+            if row in (top, bottom) or column in (left, right):
+                pixels[(row * width + column) * 3:(row * width + column + 1) * 3] = bytes(colour)
 
 
 def write_png(path, width, height, pixels):
@@ -113,8 +123,24 @@ def main():
             end   = (row * width + min(width, right)) * 3
             pixels[start:end] = bytes(colour) * ((end - start) // 3)
 
+    # Spare groups, each outlined in white with a dark inner ring, which keeps
+    # the mark visible on the light region colours
+    spans = {}
+    for name, master, x, y, orient in cells:
+        match = GROUP.match(name)
+        if match and master in sizes:
+            cell_width, cell_height = sizes[master]
+            box = spans.setdefault(match.group(1), [x, y, x + cell_width, y + cell_height])
+            box[:] = [min(box[0], x), min(box[1], y), max(box[2], x + cell_width), max(box[3], y + cell_height)]
+    for left, bottom, right, top in spans.values():
+        for margin, colour in ((2, EMPTY), (3, SPARE)):
+            outline(pixels, width, height, int((left - x0) * scale) - margin,
+                    height - int((top - y0) * scale) - margin, int((right - x0) * scale) + margin,
+                    height - int((bottom - y0) * scale) + margin, colour)
+
     write_png(args.png, width, height, pixels)
-    print(f"{args.png}: {width} x {height} px, {len(cells)} components")
+    groups_drawn = f", {len(spans)} spare groups" if spans else ""
+    print(f"{args.png}: {width} x {height} px, {len(cells)} components{groups_drawn}")
 
 
 if __name__ == "__main__":

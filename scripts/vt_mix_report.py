@@ -15,8 +15,11 @@ CELL = re.compile(r"^(\w+?)_ASAP7_75t_(R|L|SL)$")
 PHYSICAL = (("TAPCELL", "tap"), ("FILLER", "fill"), ("DECAP", "decap"))
 MACRO = re.compile(r"^fakeram\w+$")
 OUTSIDE = "outside"
+SPARE = "spare"
+SPARE_PREFIX = "spare_"
 
 HEADER = re.compile(r"^([A-Z]+)\s+(\d+)\s*;\s*$")
+UNITS = re.compile(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;\s*$")
 NUMBER = re.compile(r"^-?\d+$")
 ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 
@@ -99,7 +102,8 @@ GROUP_ATTRIBUTES = {
 }
 
 
-def read_def(path):
+# The named sections as statements, and the database units per micron
+def read_def(path, names=("COMPONENTS", "REGIONS", "GROUPS")):
     sections = {}
     try:
         with open(path) as stream:
@@ -107,9 +111,12 @@ def read_def(path):
             for number, line in lines:
                 match = HEADER.match(line)
                 if not match:
+                    units = UNITS.match(line)
+                    if units:
+                        sections["UNITS"] = int(units.group(1))
                     continue
                 name, declared = match.group(1), int(match.group(2))
-                if name in ("COMPONENTS", "REGIONS", "GROUPS"):
+                if name in names:
                     statements = list(section_statements(lines, name))
                     if len(statements) != declared:
                         raise DefError("%s: %d statements read, %d declared" % (name, len(statements), declared))
@@ -122,7 +129,7 @@ def read_def(path):
                         raise DefError("no END %s" % name)
     except OSError as error:
         raise DefError("cannot read %s: %s" % (path, error.strerror))
-    missing = [name for name in ("COMPONENTS", "REGIONS", "GROUPS") if name not in sections]
+    missing = [name for name in names if name not in sections]
     if missing:
         raise DefError("no %s section in %s" % (" or ".join(missing), path))
     return sections
@@ -190,8 +197,10 @@ def parse_groups(statements, components, regions):
 # Counts
 # -----------------------------------------------------------------------------
 
+# Spare cells count in a row of their own and not in their region's. The
+# row is left out when a DEF has none, so that such a report stays as it was.
 def count(components, member_of, regions):
-    rows = {region: {flavour: 0 for flavour, _ in FLAVOURS} for region in regions + [OUTSIDE]}
+    rows = {region: {flavour: 0 for flavour, _ in FLAVOURS} for region in regions + [OUTSIDE, SPARE]}
     left_out = {kind: 0 for _, kind in PHYSICAL}
     macros = []
     unknown = set()
@@ -207,12 +216,17 @@ def count(components, member_of, regions):
         if kind:
             left_out[kind] += 1
             continue
+        if name.startswith(SPARE_PREFIX):
+            rows[SPARE][match.group(2)] += 1
+            continue
         region = member_of.get(name, own_region) or OUTSIDE
         if region not in rows:
             raise DefError("component %s is placed in unknown region %s" % (name, region))
         rows[region][match.group(2)] += 1
     if unknown:
         raise DefError("%d masters of no known kind: %s" % (len(unknown), " ".join(sorted(unknown)[:5])))
+    if not any(rows[SPARE].values()):
+        del rows[SPARE]
     return rows, left_out, sorted(macros)
 
 
@@ -242,6 +256,10 @@ def report(path, rows, left_out, macros):
         raise DefError("no standard cells in %s" % path)
     lines += ["", "Left out: %d tap, %d fill and %d decap cells, and %d SRAM macros (%s)."
               % (left_out["tap"], left_out["fill"], left_out["decap"], len(macros), ", ".join(macros))]
+    if SPARE in rows:
+        spares = rows[SPARE]
+        lines.append("Spare cells: %d, of which %s." % (sum(spares.values()), ", ".join(
+            "%d %s" % (spares[flavour], label) for flavour, label in FLAVOURS if spares[flavour])))
 
     slvt, rvt = share(total["SL"], cells), share(total["R"], cells)
     passed = slvt <= SLVT_MAX and rvt >= RVT_MIN
