@@ -324,9 +324,22 @@ check-largest4:
 	cc -O2 -o $(BUILD)/largest4 tests/largest4/largest4_exhaustive.c
 	$(BUILD)/largest4
 
+# ifec64's layout against the checksums of release 2.0's
+check-ifec64-layout:
+	grep -v '^#' tests/cases/ifec64_release_2_0.sha256 | sha256sum --check --strict
+
 # Threshold-voltage shares of a netlist
 check-vt-mix:
 	tclsh scripts/vt_mix.tcl $(VT_MIX_INPUT)
+
+# Spare cell groups of a DEF: mix, flavours, tie nets, share and distance from
+# the registers. SPARES_USED is the number of spares that an ECO has taken.
+SPARES_DEF  ?= $(BUILD)/15_scan_enable.def
+SPARES_USED ?= 0
+
+check-spares:
+	python3 scripts/check_spares.py $(SPARES_DEF) --chains $(BUILD)/scan_chains.txt --used $(SPARES_USED) \
+	  $(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(KIT_LEFS)))
 
 # Outline, regions, macros, pins and utilization of a placed or routed DEF
 check-floorplan:
@@ -428,15 +441,15 @@ power-estimate: $(BUILD)/$(POWER_STAGE).odb $(BUILD)/power/$(POWER_STAGE).saif
 ci:
 	scripts/ci.sh
 
-# Rebuilds ifec to GDS, its leakage recovery, its scan enable repair and its
-# hand-off views, then ifec64 to GDS, its global route at placement, its
-# leakage recovery and its views, and signs off the five databases and runs
-# the own checks on each
-signoff: gds leakage scan-enable views
+# Rebuilds ifec's spared base to GDS, its leakage recovery and its scan
+# enable repair, the metal-only ECO and its hand-off views, then ifec64 to
+# GDS, its global route at placement, its leakage recovery and its views, and
+# signs off the six databases and runs the own checks on each
+signoff: gds leakage scan-enable metal-eco views $(BUILD)/base_views/$(DESIGN).lef
 	$(MAKE) DESIGN=ifec64 gds groute views
 	scripts/signoff.sh
 
-.PHONY: floorplan scan gplace stitch place groute cts route eco final gds picture congestion-map ci signoff \
-        leakage scan-enable views handoff check-scan-shift check-reset-rtl check-reset-netlist check-vt-mix \
+.PHONY: floorplan scan gplace stitch place spares groute cts route eco final gds picture congestion-map ci signoff \
+        leakage scan-enable views handoff check-scan-shift check-reset-rtl check-reset-netlist check-vt-mix check-spares \
         check-floorplan check-overflow check-clock-skew check-lef check-largest4 worst-paths leakage-split sram-paths hold-buffers \
-        power-estimate
+        power-estimate eco-src eco-synth metal-eco check-eco-lef check-ifec64-layout

@@ -79,6 +79,13 @@ background "function ifec64" \
     signoff run signoff/ifec64.toml --only lock,design,bench,coverage,mutants -j 3 \
     --out build/signoff/ci_function_ifec64
 
+# The patched copy of release 2.1's metal-only ECO: its design, the twelve
+# runs of the patched bench, coverage and mutants
+check "patched sources" make eco-src
+background "function ifec metal eco" \
+    signoff run signoff/ifec_metal_eco.toml --only design,bench,coverage,mutants -j 3 \
+    --out build/signoff/ci_function_ifec_metal_eco
+
 # -----------------------------------------------------------------------------
 # Flow of the level under work through placement
 # -----------------------------------------------------------------------------

@@ -57,8 +57,9 @@ check() {
     grep -h -e '^FIGURE' -e 'SIGNOFF' -e '% of' -e 'skew' -e 'passed,' "$log" | tail -6 | sed 's/^/      /'
 }
 
-# The signed-off routed database
+# The spared base's routed database, with the spares as placed
 check "signoff" signoff run signoff/ifec.toml -j "$THREADS" --out "$OUT" ${SIGNOFF_ARGS:-}
+check "spares placed" make check-spares SPARES_DEF=$BUILD/6_spares.def
 check "scan shift" make check-scan-shift SCAN_NETLIST=$BUILD/11_final.v
 check "reset rtl" make check-reset-rtl
 check "reset netlist" make check-reset-netlist RESET_NETLIST=$BUILD/11_final.v
@@ -74,22 +75,37 @@ check "leakage vt mix" make check-vt-mix VT_MIX_INPUT=$BUILD/13_leakage.v
 check "leakage floorplan rules" make check-floorplan FLOORPLAN_DEF=$BUILD/13_leakage.def
 check "leakage clock skew" make check-clock-skew CLOCK_DEF=$BUILD/13_leakage.def CLOCK_SPEF=$BUILD/13_leakage.spef
 
-# The scan enable repair of release 1.1, which is the one handed off, with its
-# own configuration, and its views
+# The scan enable repair, the spared base's last stage, with its own
+# configuration
 check "scan enable signoff" signoff run signoff/ifec_scan_enable.toml -j "$THREADS" --out "${OUT}_scan_enable" ${SIGNOFF_ARGS:-}
 check "scan enable scan shift" make check-scan-shift SCAN_NETLIST=$BUILD/15_scan_enable.v
 check "scan enable reset netlist" make check-reset-netlist RESET_NETLIST=$BUILD/15_scan_enable.v
 check "scan enable vt mix" make check-vt-mix VT_MIX_INPUT=$BUILD/15_scan_enable.v
 check "scan enable floorplan rules" make check-floorplan FLOORPLAN_DEF=$BUILD/15_scan_enable.def
 check "scan enable clock skew" make check-clock-skew CLOCK_DEF=$BUILD/15_scan_enable.def CLOCK_SPEF=$BUILD/15_scan_enable.spef
-check "hand-off lef" make check-lef HANDOFF_LEF=$BUILD/views/ifec.lef LEF_DEF=$BUILD/15_scan_enable.def
+check "scan enable spares" make check-spares SPARES_DEF=$BUILD/15_scan_enable.def
+check "scan enable lef" make check-lef HANDOFF_LEF=$BUILD/base_views/ifec.lef LEF_DEF=$BUILD/15_scan_enable.def
+
+# The metal-only ECO of release 2.1, which is the one handed off, with its
+# own configuration on the patched sources, and its views
+check "metal eco signoff" signoff run signoff/ifec_metal_eco.toml -j "$THREADS" --out "${OUT}_metal_eco" ${SIGNOFF_ARGS:-}
+check "metal eco scan shift" make check-scan-shift SCAN_NETLIST=$BUILD/16_metal_eco.v
+check "metal eco reset rtl" make check-reset-rtl RTL_LIST=$BUILD/eco/src/rtl/files.f
+check "metal eco reset netlist" make check-reset-netlist RESET_NETLIST=$BUILD/16_metal_eco.v
+check "metal eco vt mix" make check-vt-mix VT_MIX_INPUT=$BUILD/16_metal_eco.v
+check "metal eco floorplan rules" make check-floorplan FLOORPLAN_DEF=$BUILD/16_metal_eco.def
+check "metal eco clock skew" make check-clock-skew CLOCK_DEF=$BUILD/16_metal_eco.def CLOCK_SPEF=$BUILD/16_metal_eco.spef
+check "metal eco spares" make check-spares SPARES_DEF=$BUILD/16_metal_eco.def SPARES_USED=1
+check "hand-off lef" make check-lef HANDOFF_LEF=$BUILD/views/ifec.lef LEF_DEF=$BUILD/16_metal_eco.def
+check "hand-off lef against the base" make check-eco-lef
 
 # Reports for the run record
 check "worst paths" make worst-paths SIGNOFF_OUT=$OUT
 check "leakage worst paths" make worst-paths SIGNOFF_OUT=${OUT}_leakage
 check "scan enable worst paths" make worst-paths SIGNOFF_OUT=${OUT}_scan_enable SCAN_ENABLE_TIMED=1
+check "metal eco worst paths" make worst-paths SIGNOFF_OUT=${OUT}_metal_eco SCAN_ENABLE_TIMED=1
 check "leakage split" make leakage-split
-check "sram paths" make sram-paths SRAM_DEF=$BUILD/15_scan_enable.def SRAM_SPEF=$BUILD/15_scan_enable.spef
+check "sram paths" make sram-paths SRAM_DEF=$BUILD/16_metal_eco.def SRAM_SPEF=$BUILD/16_metal_eco.spef
 
 # -----------------------------------------------------------------------------
 # ifec64
@@ -97,6 +113,9 @@ check "sram paths" make sram-paths SRAM_DEF=$BUILD/15_scan_enable.def SRAM_SPEF=
 
 B64=build/ifec64
 OUT64=build/signoff/ifec64
+
+# Release 2.0's layout, rebuilt byte for byte
+check "ifec64 release 2.0 layout" make check-ifec64-layout
 
 # The signed-off routed database
 check "ifec64 signoff" signoff run signoff/ifec64.toml -j "$THREADS" --out "$OUT64" ${SIGNOFF_ARGS:-}
@@ -128,7 +147,7 @@ check "ifec64 sram paths" make DESIGN=ifec64 sram-paths SRAM_DEF=$B64/13_leakage
 check "ifec64 hold buffers" make DESIGN=ifec64 hold-buffers HOLD_DEF=$B64/13_leakage.def
 
 echo "$passed passed, $failed failed, $open_rows open on listed rows"
-for log in signoff leakage_signoff scan_enable_signoff ifec64_signoff ifec64_leakage_signoff; do
+for log in signoff leakage_signoff scan_enable_signoff metal_eco_signoff ifec64_signoff ifec64_leakage_signoff; do
     grep -h '^SIGNOFF' "$LOGS/$log.log" | tail -1
 done
 [ "$failed" -eq 0 ]

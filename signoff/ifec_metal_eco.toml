@@ -164,3 +164,13 @@ command = "make check-clock-skew CLOCK_DEF=build/ifec/16_metal_eco.def CLOCK_SPE
 says    = "clock offset of u_store.u_bank0_low.u_macro"
 needs   = ["build/ifec/16_metal_eco.def", "build/ifec/16_metal_eco.spef"]
 release = true
+
+# An LVT spare of the backward array swapped to RVT on the ECO's layout,
+# where one spare is in use
+[[fault]]
+name    = "array_spare_rvt"
+build   = "python3 tests/faults/swap_cell_flavour.py build/ifec/16_metal_eco.def spare_g23_xor2 R"
+command = "make check-spares SPARES_DEF=build/ifec/16_metal_eco.def SPARES_USED=1"
+says    = "spare_g23_xor2 is RVT in backward, where the plan is LVT"
+needs   = ["build/ifec/16_metal_eco.def"]
+release = true

@@ -173,3 +173,13 @@ command = "make check-clock-skew CLOCK_DEF=build/ifec/15_scan_enable.def CLOCK_S
 says    = "clock offset of u_store.u_bank0_low.u_macro"
 needs   = ["build/ifec/15_scan_enable.def", "build/ifec/15_scan_enable.spef"]
 release = true
+
+# An LVT spare of the backward array swapped to RVT, a flavour that no
+# metal-only ECO could restore
+[[fault]]
+name    = "array_spare_rvt"
+build   = "python3 tests/faults/swap_cell_flavour.py build/ifec/15_scan_enable.def spare_g23_xor2 R"
+command = "make check-spares SPARES_DEF=build/ifec/15_scan_enable.def"
+says    = "spare_g23_xor2 is RVT in backward, where the plan is LVT"
+needs   = ["build/ifec/15_scan_enable.def"]
+release = true
