@@ -257,6 +257,13 @@ $(BUILD)/16_metal_eco.hash: $(STAGE_INPUTS_16_metal_eco)
 metal-eco: eco-synth
 	$(MAKE) $(BUILD)/16_metal_eco.gds
 
+# Windows of the die that hold the ECO's changed wires, and which of them
+# the DRC draws of the given sign-off runs judged; it fails while one is left
+ECO_DRC_RUNS ?= build/signoff/ifec_metal_eco
+
+eco-drc-windows:
+	python3 scripts/eco_drc_windows.py $(BUILD)/15_scan_enable.def $(BUILD)/16_metal_eco.def $(ECO_DRC_RUNS)
+
 # The ECO's abstract against the spared base's
 check-eco-lef: $(VIEWS)/$(DESIGN).lef $(BUILD)/base_views/$(DESIGN).lef
 	cmp $^ && echo "check_eco_lef: PASS, the hand-off abstract equals the spared base's"
@@ -452,4 +459,4 @@ signoff: gds leakage scan-enable metal-eco views $(BUILD)/base_views/$(DESIGN).l
 .PHONY: floorplan scan gplace stitch place spares groute cts route eco final gds picture congestion-map ci signoff \
         leakage scan-enable views handoff check-scan-shift check-reset-rtl check-reset-netlist check-vt-mix check-spares \
         check-floorplan check-overflow check-clock-skew check-lef check-largest4 worst-paths leakage-split sram-paths hold-buffers \
-        power-estimate eco-src eco-synth metal-eco check-eco-lef check-ifec64-layout
+        power-estimate eco-src eco-synth metal-eco check-eco-lef check-ifec64-layout eco-drc-windows

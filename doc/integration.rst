@@ -84,7 +84,10 @@ Reset                      Seen at the ports
                            ``aclk`` edge up to one ``clk`` edge past the exit. CTRL and
                            CLIP keep their values.
 ``aresetn`` alone          AXI4-Lite outputs low, pending responses dropped, CTRL and
-                           CLIP back to their reset values. Decoding goes on.
+                           CLIP back to their reset values. Codewords opened before the
+                           reset are decoded. In ``ifec`` from release 2.1 later starts
+                           are dropped until software writes CTRL.ENABLE = 1; in the
+                           earlier releases and in ``ifec64`` decoding goes on.
 =========================  ===============================================================
 
 A pulse of one ``clk`` cycle on ``rst_n`` is enough, and the block stretches
@@ -99,7 +102,11 @@ sequence that the four-state reset simulation uses is the following.
 4. The first AXI4-Lite request is made 32 ``clk`` cycles later.
 
 After that sequence every output and every register read is known and equal
-to its reset value. Shorter sequences follow from section 4 of the interface
+to its reset value. CTRL.ENABLE of ``ifec`` resets to 0 from release 2.1, so
+the lane controller writes CTRL.ENABLE = 1 once the lane is locked, and the
+slice decodes from the first start after the edge of that write (section 6
+of the specification). ``ifec`` 1.0 to 2.0 and ``ifec64`` reset it to 1 and
+decode from the release of the resets. Shorter sequences follow from section 4 of the interface
 specification but were not simulated from an unknown state.
 
 An input pair is taken from the first ``clk`` edge at which ``rst_n`` is 1,
@@ -176,13 +183,15 @@ rest of the supply tolerance to its own grid, up to those pins.
 8 Hand-off views
 ================
 
-The handed-off database of ``ifec`` in releases 1.1 and 2.0 is stage
-``15_scan_enable``. It is
-the leakage-recovered layout (``13_leakage``: the signed-off routed layout
-with cells swapped to higher threshold flavours, no cell or wire moved) with
-one delay cell added where the scan enable tree starts, and the two nets at
-that cell routed again. ``make views`` writes every view from it into
-``build/ifec/views/``, and the files are given in the following table.
+The handed-off database of ``ifec`` in release 2.1 is stage
+``16_metal_eco``, the metal-only ECO of section 12 on the spared base. The
+spared base ends in stage ``15_scan_enable``, the leakage-recovered layout
+(``13_leakage``: the signed-off routed layout with cells swapped to higher
+threshold flavours, no cell or wire moved) with one delay cell added where
+the scan enable tree starts, and the two nets at that cell routed again.
+Releases 1.1 and 2.0 handed off the ``15_scan_enable`` stage of the layout
+without spares. ``make views`` writes every view from the hand-off database
+into ``build/ifec/views/``, and the files are given in the following table.
 
 =====================  ============================================================
 File                   Content
@@ -203,7 +212,8 @@ File                   Content
 =====================  ============================================================
 
 ``make check-lef`` checks the LEF against the routed layout and the free M7
-tracks. ASAP7 has one set of extraction rules, so one SPEF serves both
+tracks, and ``make check-eco-lef`` compares it with the abstract of the
+spared base, which it equals. ASAP7 has one set of extraction rules, so one SPEF serves both
 corners.
 
 Each timing model is written with its own corner alone loaded, from the
@@ -369,3 +379,72 @@ the workload power (the SRAMs take a third of it), the IR drop that
 follows from it, and the SRAM share of the leakage (0.516 of 0.545 mW at
 TT 25 C). The GDS does not contain the macro's layout, and DRC and LVS
 treat it as a black box.
+
+12 Release 2.1: spare cells and the metal-only ECO
+==================================================
+
+12.1 What changed
+-----------------
+
+The function of ``ifec`` changes in one point: CTRL.ENABLE resets to 0
+(section 4). The change was made as on a taped-out block, in two steps. A
+new layout of ``ifec`` from the frozen RTL and the same synthesized netlist
+carries spare cells and keeps the old function (the spared base). The
+change is then made on it in spare cells and metal only: one spare AND2 of
+the register file's group, ``spare_g03_and2`` at (124.254, 146.070) um,
+goes between the next-state net of ``u_regs.ctrl_enable`` and its D pin,
+with its other input on the register file's reset copy. Four nets are
+routed again, and no cell is added, moved, removed or resized.
+
+The masks that the ECO changes are those of M2, M3 and M4 and of the vias
+V1, V2 and V3. Every other layer, M1 and the layers from V4 up included, is
+the spared base's, and so are the base layers (every cell, fill cell and
+tap in its place). The pins, the abstract and the outline are unchanged, so
+the LEF of release 2.1 equals the spared base's. Any chip-level view that
+was built on the spared base's LEF stands. The timing models, netlist,
+SPEF and GDS are those of the ECO database.
+
+12.2 Spare cells
+----------------
+
+The spare cells stand in groups of 13 cells and one TIELOx1, whose output
+ties every input of the group low (section 15 of the specification). Their
+places are given by group in the DEF and the netlist of the hand-off, named
+``spare_gNN_<function>`` with the tie net ``spare_gNN_lo``. The groups by
+zone are given in the following table.
+
+==============  ======  =======  ===================================================
+Zone            Groups  Flavour  Groups by number
+==============  ======  =======  ===================================================
+Register file   4       RVT      ``g00`` to ``g03`` (``g03_and2`` used by release 2.1)
+Input strip     7       RVT      ``g04`` to ``g10``
+Output strip    4       RVT      ``g11`` to ``g14``
+SRAM channel    5       RVT      ``g15`` to ``g19``
+Forward array   2       LVT      ``g20``, ``g21``
+Backward array  3       LVT      ``g22`` to ``g24``
+Combine         2       RVT      ``g25``, ``g26``
+Free area       16      RVT      ``g27`` to ``g42``
+==============  ======  =======  ===================================================
+
+Every register outside the arrays and the combine lies within 14.2 um of a
+free spare of each function, and every register in them within 24.7 um
+(``make check-spares`` on ``6_spares.def``).
+
+12.3 A later metal-only ECO
+---------------------------
+
+A later change of function is made the same way. The change goes into a new
+patch in ``eco/``, and ``make metal-eco`` synthesizes the patched copy,
+derives each changed register's next state as a gate of the spare mix on
+the old next state, and takes the nearest free spare of that function. A
+spare is free while every input is on its group's tie net and its output
+drives nothing. The stage clears dont_touch on the spares that it takes,
+routes only the touched nets, and lists the layers whose wires or vias
+changed. The stage derives edits of one AND2 or OR2 of the old next state
+with one literal, through a spare inverter where only the other polarity of
+the literal is routed. A change beyond that needs the derivation extended. A
+change that needs a new register would take the group's SDFHx1, whose clock
+pin must then go to the nearest leaf net of its clock, and that register is
+on no scan chain. The flavour of a spare cannot change, so an edit in the
+arrays uses their LVT spares and one elsewhere the RVT ones.
+

@@ -14,7 +14,10 @@ and threshold voltage as the flop that synthesis chose. The flops form 16
 chains between the ports ``scan_in[i]`` and ``scan_out[i]``. One chain holds
 the ``aclk`` domain and the other 15 share the ``clk`` domain, so no chain
 mixes clocks and no lockup latch is needed. ``scan_en`` drives the SE pin of
-every scan flop and of every clock gate.
+every scan flop and of every clock gate. From release 2.1 the layout of
+``ifec`` also holds 43 spare SDFHx1 flops, one in each spare cell group,
+which are placed after the chains are stitched, have every input tied low
+and are on no chain.
 
 The chains are given in the following table.
 
