@@ -396,13 +396,13 @@ goes between the next-state net of ``u_regs.ctrl_enable`` and its D pin,
 with its other input on the register file's reset copy. Four nets are
 routed again, and no cell is added, moved, removed or resized.
 
-The masks that the ECO changes are those of M2, M3 and M4 and of the vias
-V1, V2 and V3. Every other layer, M1 and the layers from V4 up included, is
-the spared base's, and so are the base layers (every cell, fill cell and
-tap in its place). The pins, the abstract and the outline are unchanged, so
-the LEF of release 2.1 equals the spared base's. Any chip-level view that
-was built on the spared base's LEF stands. The timing models, netlist,
-SPEF and GDS are those of the ECO database.
+The masks that the ECO changes are those of M1 to M4 and of the vias V1 to
+V3. On M1 only the pads of the new V1 vias on the cells' pins change. Every
+layer from V4 up is the spared base's, and so are the base layers (every
+cell, fill cell and tap in its place). The pins, the abstract and the
+outline are unchanged, so the LEF of release 2.1 equals the spared base's.
+Any chip-level view that was built on the spared base's LEF stands. The
+timing models, netlist, SPEF and GDS are those of the ECO database.
 
 12.2 Spare cells
 ----------------

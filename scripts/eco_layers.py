@@ -46,10 +46,12 @@ def read_routes(path):
                 points.append(last)
             for index in range(len(points) - 1):
                 shapes.add((layer, "wire", points[index], points[index + 1]))
+            # A via takes its cut and a pad on the metal below and above it
             via = [word for word in words[1:] if VIA.match(word)]
             if via and points:
-                lower, upper = VIA.match(via[0]).groups()
-                shapes.add(("V%s" % min(lower, upper), via[0], points[-1]))
+                lower, upper = sorted(VIA.match(via[0]).groups())
+                for via_layer in ("V%s" % lower, "M%s" % lower, "M%s" % upper):
+                    shapes.add((via_layer, via[0], points[-1]))
             if not points:
                 raise DefError("%s: net %s has a route part without a point" % (path, name))
         routes[name] = shapes

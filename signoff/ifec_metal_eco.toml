@@ -104,12 +104,13 @@ workload = "test=workload,seed=1"
 # The ECO takes one free spare AND2 of the register file's group, connects
 # it between the next-state net of u_regs.ctrl_enable and its D pin with the
 # other input on the register file's reset copy, and routes the four touched
-# nets again on M2 to M4. Every cell keeps its master and place, fill too,
-# and the wires and vias of M1 and from V4 up stay as they were.
+# nets again on M2 to M4, with their vias to the cells' M1 pins. Every cell
+# keeps its master and place, fill too, and the wires and vias from V4 up
+# stay as they were.
 [frozen]
 start  = "$build/15_scan_enable.def"
 keep   = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["M1", "M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
+layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
 
 # -----------------------------------------------------------------------------
 # Scan enable target
