@@ -265,8 +265,11 @@ eco-drc-windows:
 	python3 scripts/eco_drc_windows.py $(BUILD)/15_scan_enable.def $(BUILD)/16_metal_eco.def $(ECO_DRC_RUNS)
 
 # The ECO's abstract against the spared base's
-check-eco-lef: $(VIEWS)/$(DESIGN).lef $(BUILD)/base_views/$(DESIGN).lef
-	cmp $^ && echo "check_eco_lef: PASS, the hand-off abstract equals the spared base's"
+ECO_LEF  ?= $(VIEWS)/$(DESIGN).lef
+BASE_LEF ?= $(BUILD)/base_views/$(DESIGN).lef
+
+check-eco-lef:
+	cmp $(ECO_LEF) $(BASE_LEF) && echo "check_eco_lef: PASS, the hand-off abstract equals the spared base's"
 
 # -----------------------------------------------------------------------------
 # Picture

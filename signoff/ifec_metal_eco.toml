@@ -156,11 +156,12 @@ says    = "differ"
 needs   = ["build/ifec/views/ifec.lef", "build/ifec/base_views/ifec.lef", "build/ifec/16_metal_eco.def"]
 release = true
 
-# One SRAM clock pin taken off its own clock buffer onto that buffer's input
-# net, an earlier branch of the tree
+# One SRAM clock pin moved two buffers up its tree, onto an earlier branch.
+# On the spared base a move of one buffer, onto the leaf net above the
+# SRAM's own buffer, left the pin 8 ps earlier and inside its window.
 [[fault]]
 name    = "sram_clock_on_early_branch"
-build   = "python3 tests/faults/bypass_clock_buffer.py build/ifec/16_metal_eco.def u_store.u_bank0_low.u_macro clk"
+build   = "python3 tests/faults/bypass_clock_buffer.py build/ifec/16_metal_eco.def u_store.u_bank0_low.u_macro clk --levels 2"
 command = "make check-clock-skew CLOCK_DEF=build/ifec/16_metal_eco.def CLOCK_SPEF=build/ifec/16_metal_eco.spef"
 says    = "clock offset of u_store.u_bank0_low.u_macro"
 needs   = ["build/ifec/16_metal_eco.def", "build/ifec/16_metal_eco.spef"]

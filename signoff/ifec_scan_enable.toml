@@ -164,11 +164,12 @@ says    = "check_lef: FAIL reserved track"
 needs   = ["build/ifec/views/ifec.lef", "build/ifec/15_scan_enable.def"]
 release = true
 
-# One SRAM clock pin taken off its own clock buffer onto that buffer's input
-# net, an earlier branch of the tree. The skew limits alone pass this move.
+# One SRAM clock pin moved two buffers up its tree, onto an earlier branch.
+# On the spared base a move of one buffer, onto the leaf net above the
+# SRAM's own buffer, left the pin 8 ps earlier and inside its window.
 [[fault]]
 name    = "sram_clock_on_early_branch"
-build   = "python3 tests/faults/bypass_clock_buffer.py build/ifec/15_scan_enable.def u_store.u_bank0_low.u_macro clk"
+build   = "python3 tests/faults/bypass_clock_buffer.py build/ifec/15_scan_enable.def u_store.u_bank0_low.u_macro clk --levels 2"
 command = "make check-clock-skew CLOCK_DEF=build/ifec/15_scan_enable.def CLOCK_SPEF=build/ifec/15_scan_enable.spef"
 says    = "clock offset of u_store.u_bank0_low.u_macro"
 needs   = ["build/ifec/15_scan_enable.def", "build/ifec/15_scan_enable.spef"]
