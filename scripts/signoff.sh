@@ -89,6 +89,12 @@ check "scan enable lef" make check-lef HANDOFF_LEF=$BUILD/base_views/ifec.lef LE
 # The metal-only ECO of release 2.1, which is the one handed off, with its
 # own configuration on the patched sources, and its views
 check "metal eco signoff" signoff run signoff/ifec_metal_eco.toml -j "$THREADS" --out "${OUT}_metal_eco" ${SIGNOFF_ARGS:-}
+
+# The ECO's changed wires lie in one DRC window, which the default draw
+# misses and the draw of seed 3 takes (run R16)
+check "metal eco drc seed 3" signoff run signoff/ifec_metal_eco.toml --only drc --seed 3 -j "$THREADS" \
+    --out "${OUT}_metal_eco_drc3"
+check "metal eco drc windows" make eco-drc-windows ECO_DRC_RUNS="${OUT}_metal_eco ${OUT}_metal_eco_drc3"
 check "metal eco scan shift" make check-scan-shift SCAN_NETLIST=$BUILD/16_metal_eco.v
 check "metal eco reset rtl" make check-reset-rtl RTL_LIST=$BUILD/eco/src/rtl/files.f
 check "metal eco reset netlist" make check-reset-netlist RESET_NETLIST=$BUILD/16_metal_eco.v
