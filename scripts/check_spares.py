@@ -452,24 +452,31 @@ def check(args, macros, sections, chains):
         raise DefError("no registers in the %s" % ("arrays and the combine" if not inner else "20 um zones"))
 
     register_centre = {name: centre(placed[name], macros) for name in registers}
+    # The bars judge the placement of the spares, used ones included, so
+    # that an ECO's database is held to its base's rule; where spares are
+    # used, the reach of the free ones follows without a bar
+    placed_spares = {function: [] for function in REACH_FUNCTIONS}
     free = {function: [] for function in REACH_FUNCTIONS}
     for cell in spares.values():
+        function = "inv" if cell["function"] in ("inv_a", "inv_b") else cell["function"]
+        if function not in placed_spares:
+            continue
+        placed_spares[function].append(centre(cell, macros))
         if cell.get("free"):
-            function = "inv" if cell["function"] in ("inv_a", "inv_b") else cell["function"]
             free[function].append(centre(cell, macros))
 
     result.say()
-    result.say("Largest distance from a register to the nearest free spare of each function, between cell centres "
-               "(inv takes either inverter):")
+    result.say("Largest distance from a register to the nearest spare of each function, used or free, between "
+               "cell centres (inv takes either inverter):")
     result.say()
     title = "%-8s %9s  %-48s %9s  %-48s" % ("function", "20 um", "worst register", "40 um", "worst register")
     result.say(title.rstrip())
     result.say("-" * len(title))
     worst = {"outside": 0.0, "inside": 0.0}
     for function in REACH_FUNCTIONS:
-        points = free[function]
+        points = placed_spares[function]
         if not points:
-            result.fault("no free spare %s" % function)
+            result.fault("no spare %s" % function)
             continue
         row = "%-8s" % function
         for side, names, bar in (("outside", outer, BAR_FINE), ("inside", inner, BAR_COARSE)):
@@ -482,12 +489,30 @@ def check(args, macros, sections, chains):
             row += " %9.1f  %-48s" % (far, far_name)
             worst[side] = max(worst[side], far)
             if far > bar:
-                result.fault("%s %.1f um from the nearest free %s, in the %s (bar %.0f um)"
+                result.fault("%s %.1f um from the nearest %s, in the %s (bar %.0f um)"
                              % (far_name, far, function,
                                 "arrays and the combine" if side == "inside" else "20 um zones", bar))
         result.say(row.rstrip())
     result.say("-" * len(title))
     result.say("%-8s %9.1f  %-48s %9.1f" % ("bar", BAR_FINE, "", BAR_COARSE))
+
+    if used:
+        result.say()
+        result.say("Largest distance from a register to the nearest free spare of each function, with no bar:")
+        result.say()
+        result.say(title.rstrip())
+        result.say("-" * len(title))
+        for function in REACH_FUNCTIONS:
+            row = "%-8s" % function
+            for names in (outer, inner):
+                far, far_name = -1.0, None
+                for name in names:
+                    x, y = register_centre[name]
+                    near = min((math.hypot(x - px, y - py) for px, py in free[function]), default=float("inf"))
+                    if near > far:
+                        far, far_name = near, name
+                row += " %9.1f  %-48s" % (far, far_name)
+            result.say(row.rstrip())
 
     result.summary = ("%d groups, %d spare cells, %.2f%% of %d cells, %d used, largest distance %.1f um "
                       "in the 20 um zones and %.1f um in the arrays and the combine"
