@@ -25,7 +25,8 @@ mkdir -p "$work"
 # Sources
 # -----------------------------------------------------------------------------
 
-bench=tests/reset_x/ifec_reset_x_tb.sv
+# A patched copy of the sources brings its own bench
+bench=${RESET_BENCH:-tests/reset_x/ifec_reset_x_tb.sv}
 sram=rtl/model/fakeram7_64x256.sv
 
 case $source in
