@@ -210,7 +210,7 @@ views handoff: $(HANDOFF).gds $(VIEWS)/MANIFEST.txt
 ECO_DIR     = $(BUILD)/eco
 ECO_SRC     = $(ECO_DIR)/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_COPIED  = $(wildcard rtl/*.sv rtl/*.f rtl/model/*.sv tb/*.sv tb/*.f model/*.py) design.json
+ECO_COPIED  = $(wildcard rtl/*.sv rtl/*.f rtl/model/*.sv tb/*.sv tb/*.f model/*.py tests/reset_x/*.sv) design.json
 
 STAGE_INPUTS_eco_src = $(ECO_PATCHES) $(ECO_COPIED) scripts/eco_design.py
 $(BUILD)/eco_src.hash: $(STAGE_INPUTS_eco_src)
@@ -219,6 +219,8 @@ $(ECO_DIR)/design.json: $(BUILD)/eco_src.hash
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb model $(ECO_SRC)/
+	mkdir -p $(ECO_SRC)/tests
+	cp -r tests/reset_x $(ECO_SRC)/tests/
 	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
 	sed -i 's|^rtl/|$(ECO_SRC)/rtl/|' $(ECO_SRC)/rtl/files.f
 	python3 scripts/eco_design.py design.json $(ECO_SRC) > $@.new
@@ -320,12 +322,15 @@ LEF_DEF       ?= $(BUILD)/11_final.def
 check-scan-shift:
 	tclsh scripts/scan_shift_sim.tcl $(SCAN_NETLIST) $(BUILD)/scan_chains.txt
 
-# Four-state reset of the RTL and of a netlist, with the level's top
+# Four-state reset of the RTL and of a netlist, with the level's top, and
+# with RESET_BENCH the bench of the patched copy
+RESET_BENCH ?= tests/reset_x/ifec_reset_x_tb.sv
+
 check-reset-rtl:
-	BUILD=$(BUILD) RESET_TOP=$(DESIGN) tools/reset_sim.sh $(RTL_LIST)
+	BUILD=$(BUILD) RESET_TOP=$(DESIGN) RESET_BENCH=$(RESET_BENCH) tools/reset_sim.sh $(RTL_LIST)
 
 check-reset-netlist:
-	BUILD=$(BUILD) RESET_TOP=$(DESIGN) tools/reset_sim.sh $(RESET_NETLIST)
+	BUILD=$(BUILD) RESET_TOP=$(DESIGN) RESET_BENCH=$(RESET_BENCH) tools/reset_sim.sh $(RESET_NETLIST)
 
 # The combine's largest4 against the two max levels it replaces, for every
 # input (ifec64's stage 3)

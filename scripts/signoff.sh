@@ -96,8 +96,10 @@ check "metal eco drc seed 3" signoff run signoff/ifec_metal_eco.toml --only drc 
     --out "${OUT}_metal_eco_drc3"
 check "metal eco drc windows" make eco-drc-windows ECO_DRC_RUNS="${OUT}_metal_eco ${OUT}_metal_eco_drc3"
 check "metal eco scan shift" make check-scan-shift SCAN_NETLIST=$BUILD/16_metal_eco.v
-check "metal eco reset rtl" make check-reset-rtl RTL_LIST=$BUILD/eco/src/rtl/files.f
-check "metal eco reset netlist" make check-reset-netlist RESET_NETLIST=$BUILD/16_metal_eco.v
+check "metal eco reset rtl" make check-reset-rtl RTL_LIST=$BUILD/eco/src/rtl/files.f \
+    RESET_BENCH=$BUILD/eco/src/tests/reset_x/ifec_reset_x_tb.sv
+check "metal eco reset netlist" make check-reset-netlist RESET_NETLIST=$BUILD/16_metal_eco.v \
+    RESET_BENCH=$BUILD/eco/src/tests/reset_x/ifec_reset_x_tb.sv
 check "metal eco vt mix" make check-vt-mix VT_MIX_INPUT=$BUILD/16_metal_eco.v
 check "metal eco floorplan rules" make check-floorplan FLOORPLAN_DEF=$BUILD/16_metal_eco.def
 check "metal eco clock skew" make check-clock-skew CLOCK_DEF=$BUILD/16_metal_eco.def CLOCK_SPEF=$BUILD/16_metal_eco.spef
