@@ -1414,7 +1414,9 @@ sources stay as they are, and the spared base is still built from them.
 ``eco/01_ctrl_enable_reset_rtl.patch`` changes the reset value in
 ``rtl/ifec_regs.sv`` to ``ctrl_enable <= 1'b0`` under
 ``!register_reset_copy``. ``eco/02_ctrl_enable_reset_bench.patch`` changes
-the testbench, whose register model holds the reset value of CTRL. Neither
+the testbench, whose register model holds the reset value of CTRL, and
+``eco/03_ctrl_enable_reset_reset_x.patch`` the bench of the four-state reset
+check, which writes ENABLE = 1 before its codeword. Neither
 reference model holds register state (``tb/ifec_ref_model.sv`` decodes, and
 ``model/ifec_model.py`` takes ENABLE for each start as an input), so neither
 is patched.
