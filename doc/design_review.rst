@@ -405,7 +405,9 @@ so the item stayed open.
 The spared base is a new layout of ``ifec`` and aims at 10 ps or more of
 hold at FF in sign-off in both modes, the scan enable pins included. Its run
 record, ``runs/R15_spared_base.rst``, gives the sign-off hold at FF of each
-mode and of the scan enable pins beside R09's figures.
+mode and of the scan enable pins beside R09's figures: 13.2 ps in ``func``
+and ``shift`` and 20.8 ps on the scan enable at FF on the hand-off, so the
+item is closed.
 
 2.23 P-13 Worst path on one register's fan-out
 ----------------------------------------------
@@ -568,8 +570,12 @@ and those wires would pass unjudged.
 The ECO's run record says which of the windows that hold changed wires the
 release run judged. Further draws (``--only drc --seed N``, each with its
 own ``--out``) are run until every such window has been judged, and the
-record lists their seeds. ``runs/R16_metal_eco.rst`` gives the windows and
-the seeds.
+record lists their seeds. ``make eco-drc-windows`` maps the changed wires
+onto the grid of windows and reads which windows each draw judged. The
+ECO's wires lie in one window, 12,15, which the default draw and the draw
+of seed 2 missed and the draw of seed 3 judged and passed
+(``runs/R16_metal_eco.rst``). ``make signoff`` runs that draw after the
+ECO's sign-off.
 
 2.32 E-1 Spare cells in the leakage stage
 -----------------------------------------

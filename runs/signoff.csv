@@ -1,18 +1,18 @@
 name,figure,value
 ifec,bench_codeword_cycles,62
 ifec,bench_latency_cycles,65
-ifec,cell_area_um2,6819.58
+ifec,cell_area_um2,6913.3
 ifec,core_area_um2,27329
 ifec,die_area_um2,28785.4
 ifec,excepted_endpoints,0
 ifec,exceptions,2
-ifec,hold_slack_ns,0.007855
+ifec,hold_slack_ns,0.01336
 ifec,period_ns,1.2048
-ifec,power_mw,40.8439
-ifec,setup_slack_ns,0.035701
+ifec,power_mw,40.9497
+ifec,setup_slack_ns,0.051511
 ifec,synth_cells,41140
 ifec,timed_endpoints,28110
-ifec,wire_length_um,494198
+ifec,wire_length_um,497969
 ifec64,bench_codeword_cycles,31
 ifec64,bench_latency_cycles,37
 ifec64,cell_area_um2,12323.6
@@ -43,29 +43,43 @@ ifec64_leakage,timed_endpoints,51680
 ifec64_leakage,wire_length_um,880343
 ifec_leakage,bench_codeword_cycles,62
 ifec_leakage,bench_latency_cycles,65
-ifec_leakage,cell_area_um2,6819.58
+ifec_leakage,cell_area_um2,6913.3
 ifec_leakage,core_area_um2,27329
 ifec_leakage,die_area_um2,28785.4
 ifec_leakage,excepted_endpoints,0
 ifec_leakage,exceptions,2
-ifec_leakage,hold_slack_ns,0.007855
+ifec_leakage,hold_slack_ns,0.0132
 ifec_leakage,period_ns,1.2048
-ifec_leakage,power_mw,40.6824
-ifec_leakage,setup_slack_ns,0.015177
+ifec_leakage,power_mw,40.7506
+ifec_leakage,setup_slack_ns,0.016018
 ifec_leakage,synth_cells,41140
 ifec_leakage,timed_endpoints,28110
-ifec_leakage,wire_length_um,494198
+ifec_leakage,wire_length_um,497969
+ifec_metal_eco,bench_codeword_cycles,62
+ifec_metal_eco,bench_latency_cycles,65
+ifec_metal_eco,cell_area_um2,6913.38
+ifec_metal_eco,core_area_um2,27329
+ifec_metal_eco,die_area_um2,28785.4
+ifec_metal_eco,excepted_endpoints,0
+ifec_metal_eco,exceptions,1
+ifec_metal_eco,hold_slack_ns,0.0132
+ifec_metal_eco,period_ns,1.2048
+ifec_metal_eco,power_mw,40.4944
+ifec_metal_eco,setup_slack_ns,0.016018
+ifec_metal_eco,synth_cells,41310
+ifec_metal_eco,timed_endpoints,34646
+ifec_metal_eco,wire_length_um,497988
 ifec_scan_enable,bench_codeword_cycles,62
 ifec_scan_enable,bench_latency_cycles,65
-ifec_scan_enable,cell_area_um2,6819.65
+ifec_scan_enable,cell_area_um2,6913.38
 ifec_scan_enable,core_area_um2,27329
 ifec_scan_enable,die_area_um2,28785.4
 ifec_scan_enable,excepted_endpoints,0
 ifec_scan_enable,exceptions,1
-ifec_scan_enable,hold_slack_ns,0.007581
+ifec_scan_enable,hold_slack_ns,0.0132
 ifec_scan_enable,period_ns,1.2048
-ifec_scan_enable,power_mw,40.6824
-ifec_scan_enable,setup_slack_ns,0.015177
+ifec_scan_enable,power_mw,40.7506
+ifec_scan_enable,setup_slack_ns,0.016018
 ifec_scan_enable,synth_cells,41140
 ifec_scan_enable,timed_endpoints,34646
-ifec_scan_enable,wire_length_um,494206
+ifec_scan_enable,wire_length_um,497980
