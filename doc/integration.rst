@@ -177,7 +177,7 @@ Static IR drops of the chip grid and of the block add, so the total budget
 must be shared between the levels. The specification limits the block's own
 share to 3% of the supply on each net, from its M9 pins to its cells, at the
 power of the sustained workload with 3 mW counted for each SRAM. The block
-takes 1.91% (13.4 mV at 0.7 V, run R09) of that 3%. The chip must allot the
+takes 1.55% (10.8 mV at 0.7 V, run R16) of that 3%. The chip must allot the
 rest of the supply tolerance to its own grid, up to those pins.
 
 8 Hand-off views
@@ -242,24 +242,25 @@ and LVS treat it as a black box.
 10 Measured figures
 ===================
 
-The figures of the handed-off block, from the release sign-off run R09 of
-commit 2d3640f, are given in the following table. They rest on the
-typical-only SRAM view where a path passes through a macro.
+The figures of the handed-off block of release 2.1, from the sign-off run
+of the ECO and the clock skew check of its database (run R16), are given in
+the following table. They rest on the typical-only SRAM view where a path
+passes through a macro. Release 1.1's figures are in run R09.
 
 =========================================  ==================================
 Figure                                     Value
 =========================================  ==================================
 Die                                        189.702 x 151.740 um
-Clock latency, SS (sign-off figure)        252 ps
-Mean clk arrival at registers, SS / FF     242.9 / 150.7 ps
-Port skew at the port registers            22.2 ps
-Setup slack, func, SS                      +15.2 ps
-Hold slack, func, FF                       +7.9 ps
-Scan enable setup, shift, SS               +3.99 ns
-Scan enable hold, shift, SS / FF           +35.3 / +7.6 ps
-Power of the sustained workload, TT        40.7 mW, SRAMs 21.6 mW of it
+Clock latency, SS (sign-off figure)        277 ps
+Mean clk arrival at registers, SS / FF     273.1 / 164.8 ps
+Port skew at the port registers            26.2 ps
+Setup slack, func, SS                      +16.0 ps
+Hold slack, func, FF                       +13.2 ps
+Scan enable setup, shift, SS               +3.96 ns
+Scan enable hold, shift, SS / FF           +69.2 / +20.8 ps
+Power of the sustained workload, TT        40.5 mW, SRAMs 21.6 mW of it
 Leakage at TT 25 C                         0.528 mW, SRAMs 0.516 mW of it
-Static IR drop of the block                1.91% (13.4 mV) on VSS
+Static IR drop of the block                1.55% (10.8 mV)
 =========================================  ==================================
 
 The chip's own share of the IR budget is what the chip's supply tolerance
