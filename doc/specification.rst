@@ -1313,11 +1313,14 @@ Each zone takes a grid of points at its pitch, round(side / pitch) points
 along each side and at least one, at the centres of equal parts. The free
 area outside every region, the SRAM channel and the SRAMs takes the points
 of a 20 um grid over the core that lie at least half a pitch from those
-boxes. The cells of a group go to the free sites nearest its point, found
-from the rows and the cells, SRAM halos and blockages on them, within 12 um
-of the point and inside the zone. The widest cell is placed first, so that
-the flip-flop stands nearest the point. The zones and the groups of the
-first build are given in the following table.
+boxes. That grid leaves registers of the free area beside the SRAM columns
+and the arrays far from every point, so each register of the free area
+farther than 13 um from every point takes a point of its own, the farthest
+first, until none is left. The cells of a group go to the free sites
+nearest its point, found from the rows and the cells, SRAM halos and
+blockages on them, within 12 um of the point and inside the zone. The
+widest cell is placed first, so that the flip-flop stands nearest the
+point. The zones and their groups are given in the following table.
 
 ==============  ====================  =====  =======  ======
 Zone            Size                  Pitch  Flavour  Groups
@@ -1326,11 +1329,11 @@ Register file   80.0 x 6.0 um         20 um  RVT      4
 Input strip     6.0 x 147.4 um        20 um  RVT      7
 Output strip    9.0 x 73.7 um         20 um  RVT      4
 SRAM channel    21.6 x 94.5 um        20 um  RVT      5
-Free area       outside the others    20 um  RVT      6
+Free area       outside the others    20 um  RVT      16
 Forward array   34.2 x 70.1 um        40 um  LVT      2
 Backward array  30.8 x 102.6 um       40 um  LVT      3
 Combine         92.4 x 42.6 um        40 um  RVT      2
-Total                                                 33
+Total                                                 43
 ==============  ====================  =====  =======  ======
 
 The register file, the strips and the SRAM channel hold the control, the
@@ -1341,6 +1344,8 @@ half its diagonal from the point. The strips and the register file are 6 to
 9 um wide, which gives 10.2 to 11.0 um, and the parts of the SRAM channel,
 21.6 x 18.9 um, give 14.4 um. Every register in these zones therefore lies
 within about 15 um of a group's point, around which the group's cells stand.
+The free area takes 6 points from its grid and 10 for its far registers,
+which bound its registers at 13 um from a point.
 
 The arrays and the combine are regular datapaths. A change inside an ACS
 unit or a max tree would repeat over 32 units or many bits, which a few
@@ -1351,13 +1356,16 @@ Their parts are 30.8 to 46.2 um on a side, and a register lies within about
 these three regions would take 28 groups in place of 7, and the block 54
 groups, 756 cells or 1.7% of its cells.
 
-The first build placed 33 groups of 14 cells, 462 cells in all, 1.02% of the
-45,436 standard cells of ``6_spares`` without taps. At that share the spares
-add little leakage, since the standard cells hold about 2% of the block's
-leakage (0.0122 of 0.5278 mW, run R09). ``make check-spares`` counts the
-spares by region, master and flavour and gives the largest distance from any
-register to the nearest spare of each function. Run R15 gives its figures
-for the spared base.
+The spared base holds 43 groups of 14 cells, 602 cells in all, 1.32% of the
+45,576 standard cells of ``6_spares`` without taps and 1.25% of the 48,065
+of the hand-off. At that share the spares add little leakage, since the
+standard cells hold about 2% of the block's leakage (0.0122 of 0.5278 mW,
+run R09); the 602 spares leak 0.14 uW (run R15). ``make check-spares``
+counts the spares by zone, master and flavour and gives the largest
+distance from any register to the nearest spare of each function, between
+cell centres. It fails over 16 um in the 20 um zones and over 32 um in the
+arrays and the combine. The spared base reads 14.2 and 24.7 um (run
+R15).
 
 15.3 Flavour
 ------------
