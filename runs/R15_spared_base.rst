@@ -9,9 +9,12 @@ The layout of ``ifec`` was rebuilt from the same synthesized netlist as
 release 2.0 (md5 c8c699e3, byte-identical) with the spare stage
 ``6_spares`` between legal placement and the clock trees, through
 ``11_final``, the leakage recovery ``13_leakage`` and the scan enable
-repair ``15_scan_enable``. Its three configurations were signed off on
-commit 82a9723's build with ``--record`` (which the sign-off command does
-not take together with ``--release``), one at a time, with 8 threads:
+repair ``15_scan_enable``, on the build of commit 4235b8d, whose layout
+scripts and settings are those of the release. Its three configurations
+were signed off with ``--record`` (which the sign-off command does not take
+together with ``--release``) as they stood at commits 995a7b9 to 82a9723,
+which differ from the release's in fault entries alone, one at a time, with
+8 threads:
 ``ifec`` in 707 s, ``ifec_leakage`` in 710 s and ``ifec_scan_enable`` in
 797 s. The planted faults run only at a release, so R17 runs them; every
 fault of the four configurations of ``ifec`` was tried by hand on a copy of

@@ -7,8 +7,9 @@ R16 Metal-only ECO
 
 The change of release 2.1, CTRL.ENABLE resetting to 0, was made on the
 spared base of R15 (``15_scan_enable``) in spare cells and metal only, by
-``make metal-eco``, and signed off with ``signoff/ifec_metal_eco.toml`` on
-commit 82a9723's build with ``--record``, with 8 threads in 731 s. Its
+``make metal-eco`` on the build of R15, and signed off with
+``signoff/ifec_metal_eco.toml`` as it stood at commit ec14326, with
+``--record`` and 8 threads, in 731 s. Its
 frozen check passed with 0 cells added, moved, removed or resized, 4 nets
 routed again, and no change from V4 to M9.
 

@@ -32,6 +32,6 @@ R11  ifec at the head, PASS      a31af01  +15.2  0       +7.6   0         0     
 R12  ifec64 full pass, PASS      fc47412  +53.8  0       +11.6  36, 23    0      12,324 um2
 R13  ifec64 leakage ECO, PASS    1e372c9  +22.5  0       +12.1  36, 23    0      12,324 um2
 R14  release 2.0, PASS           182f04e  +22.5  0       +12.1  36, 23    0      12,324 um2
-R15  ifec spared base, PASS      82a9723  +16.0  0       +13.2  0         0      6,913 um2
-R16  ifec metal-only ECO, PASS   82a9723  +16.0  0       +13.2  0         0      6,913 um2
+R15  ifec spared base, PASS      4235b8d  +16.0  0       +13.2  0         0      6,913 um2
+R16  ifec metal-only ECO, PASS   4235b8d  +16.0  0       +13.2  0         0      6,913 um2
 ===  ==========================  =======  =====  ======  =====  ========  =====  ==========
