@@ -12,7 +12,10 @@ FLOW_HOME    ?= /opt/orfs/flow
 SYNTH_EFFORT ?= high
 SYNTH_SDC    ?= constraints/func.sdc
 RTL_LIST     ?= rtl/files.f
-RTL_FILES    := $(shell sed -e 's|//.*||' $(RTL_LIST) 2>/dev/null)
+
+# Read when the stamp is made, since a level's list can lie in a copy that
+# make builds first
+RTL_FILES     = $(shell sed -e 's|//.*||' $(RTL_LIST) 2>/dev/null)
 
 # -----------------------------------------------------------------------------
 # Libraries, SS corner
