@@ -194,7 +194,13 @@ set_io_pin_constraint -pin_names [port_names {scan_en scan_in*}] \
 set_io_pin_constraint -pin_names [port_names {scan_out*}] \
     -region bottom:[expr {$sram_x1 + $scan_gap}]-[expr {$core_x1}]
 
-place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver -min_distance 0.5
+# A level that takes another's place in the chip keeps that level's pin
+# places, which its settings give as place_pin commands
+if {[info exists pin_placement]} {
+    source $pin_placement
+} else {
+    place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver -min_distance 0.5
+}
 
 # -----------------------------------------------------------------------------
 # Regions

@@ -483,6 +483,15 @@ proc vt_plan_set {rank} {
         }
     }
 
+    # A level that sets vt_lvt_slack gives LVT by slack outside the arrays
+    if {[info exists ::vt_lvt_slack]} {
+        foreach inst [vt_rank_outside $arrays $counted] {
+            if {[vt_swap $inst L]} {
+                dict incr swaps L
+            }
+        }
+    }
+
     set total [expr {[dict get $swaps R] + [dict get $swaps L] + [dict get $swaps SL]}]
     puts [format "vt_plan: %d swaps (to RVT %d, LVT %d, SLVT %d) over %d cells" \
         $total [dict get $swaps R] [dict get $swaps L] [dict get $swaps SL] $counted]
@@ -527,6 +536,37 @@ proc vt_rank_compare {compare counted} {
     }
     puts [format "vt_plan: SLVT budget %d cells, %d of %d compare cells take SLVT, slack below %s ps" \
         $budget [llength $chosen] [llength $compare] $reached]
+    return $chosen
+}
+
+# RVT cells outside the arrays, the clock cells, hold buffers and spares
+# whose setup slack is under vt_lvt_slack, worst first, as many as keep RVT
+# at vt_rvt_target percent or more. They take LVT, and at every later restore
+# the choice is made again from the slack with those cells back at RVT.
+proc vt_rank_outside {arrays counted} {
+    set rvt 0
+    set candidates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![vt_counted $master] || [vt_flavour $master] ne "R"} {
+            continue
+        }
+        incr rvt
+        if {[is_spare $inst] || [vt_is_hold_buffer $master] || [vt_is_clock_cell $inst]
+            || [vt_in_array $inst $arrays]} {
+            continue
+        }
+        set slack [vt_output_slack $inst]
+        if {$slack < [acs_setting vt_lvt_slack]} {
+            lappend candidates [list $inst $slack]
+        }
+    }
+    set budget [expr {$rvt - int(ceil([acs_setting vt_rvt_target] * $counted / 100.0))}]
+    set ranked [lsort -real -index 1 $candidates]
+    set chosen [lmap pair [lrange $ranked 0 [expr {$budget - 1}]] { lindex $pair 0 }]
+    puts [format "vt_plan: LVT budget %d cells outside the arrays, %d of %d under %.1f ps take LVT, worst %s" \
+        $budget [llength $chosen] [llength $candidates] [acs_setting vt_lvt_slack] \
+        [expr {[llength $ranked] ? [format %.1f [lindex $ranked 0 1]] : "none"}]]
     return $chosen
 }
 
@@ -642,8 +682,9 @@ proc vt_plan_count {report} {
 # -----------------------------------------------------------------------------
 
 # FAIL lines for every break of the plan, and their number. SLVT goes only
-# on state and compare cells and LVT only on cells of the arrays, clock
-# cells excepted, hold buffers are RVT, and the shares keep their limits.
+# on state and compare cells and LVT only on cells of the arrays, or
+# anywhere where the level gives LVT by slack, clock cells excepted, hold
+# buffers are RVT, and the shares keep their limits.
 proc vt_plan_check {} {
     global vt_class
     set slvt_max [acs_setting vt_slvt_max]
@@ -684,7 +725,7 @@ proc vt_plan_check {} {
         set class [expr {[info exists vt_class($inst)] ? [lindex $vt_class($inst) 1] : ""}]
         if {$flavour eq "SL" && $class ni {state compare}} {
             dict lappend breaks slvt $inst
-        } elseif {$flavour eq "L" && ![vt_in_array $inst $arrays]} {
+        } elseif {$flavour eq "L" && ![info exists ::vt_lvt_slack] && ![vt_in_array $inst $arrays]} {
             dict lappend breaks lvt $inst
         }
     }
