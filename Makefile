@@ -21,31 +21,46 @@ RTL_LIST    := rtl/$(DESIGN).f
 FLOW_CONFIG := flow/$(DESIGN)/config.tcl
 endif
 
+# The fast grade has release 2.1's function, so it is built from the patched
+# copy of the sources (see below) and not from the frozen RTL
+FROZEN_LIST := $(RTL_LIST)
+ifeq ($(DESIGN),ifec_fast)
+RTL_LIST    := $(BUILD)/eco/src/$(FROZEN_LIST)
+SYNTH_SDC   := constraints/ifec_fast_func.sdc
+endif
+
 # The database that a level hands off: ifec's metal-only ECO of its spared
-# base (the scan enable repair of its leakage recovery), and ifec64's leakage
+# base (the scan enable repair of its leakage recovery), ifec64's leakage
 # recovery, whose layout constraints time the scan enable from the clock tree
-# on
+# on, and the fast grade's routed base, which has no leakage recovery yet
 ifeq ($(DESIGN),ifec)
 HANDOFF_STAGE := 16_metal_eco
+else ifeq ($(DESIGN),ifec_fast)
+HANDOFF_STAGE := 11_final
 else
 HANDOFF_STAGE := 13_leakage
 endif
 
 export HANDOFF_STAGE
 
-# Spare cells: ifec's layout from release 2.1 places groups of them once the
-# chains are stitched (6_spares), and the clock trees start from that stage.
-# ifec64 keeps its release 2.0 layout, without spares.
-ifeq ($(DESIGN),ifec)
-PLACED_STAGE := 6_spares
-else
+# Spare cells: the layouts of ifec from release 2.1 and of the fast grade
+# place groups of them once the chains are stitched (6_spares), and the clock
+# trees start from that stage. ifec64 keeps its release 2.0 layout, without
+# spares.
+ifeq ($(DESIGN),ifec64)
 PLACED_STAGE := 6_place
+else
+PLACED_STAGE := 6_spares
 endif
 
 export PLACED_STAGE
 
 # Layout constraints: a level's own file, where it has one, sources func.sdc
+ifeq ($(DESIGN),ifec_fast)
+LAYOUT_SDC := constraints/ifec_fast_func.sdc constraints/ifec_fast_layout.sdc
+else
 LAYOUT_SDC := constraints/func.sdc $(wildcard constraints/$(DESIGN)_layout.sdc)
+endif
 
 export FLOW_CONFIG
 
@@ -210,7 +225,15 @@ views handoff: $(HANDOFF).gds $(VIEWS)/MANIFEST.txt
 ECO_DIR     = $(BUILD)/eco
 ECO_SRC     = $(ECO_DIR)/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_COPIED  = $(wildcard rtl/*.sv rtl/*.f rtl/model/*.sv tb/*.sv tb/*.f model/*.py tests/reset_x/*.sv) design.json
+ECO_DESIGN  = design.json
+ECO_COPIED  = $(wildcard rtl/*.sv rtl/*.f rtl/model/*.sv tb/*.sv tb/*.f model/*.py tests/reset_x/*.sv) $(ECO_DESIGN)
+
+# The fast grade's copy takes one more bench patch, which names its top
+# module as the module under test, and its own design description
+ifeq ($(DESIGN),ifec_fast)
+ECO_PATCHES += designs/ifec_fast_bench.patch
+ECO_DESIGN   = designs/ifec_fast.json
+endif
 
 STAGE_INPUTS_eco_src = $(ECO_PATCHES) $(ECO_COPIED) scripts/eco_design.py
 $(BUILD)/eco_src.hash: $(STAGE_INPUTS_eco_src)
@@ -222,9 +245,14 @@ $(ECO_DIR)/design.json: $(BUILD)/eco_src.hash
 	mkdir -p $(ECO_SRC)/tests
 	cp -r tests/reset_x $(ECO_SRC)/tests/
 	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
-	sed -i 's|^rtl/|$(ECO_SRC)/rtl/|' $(ECO_SRC)/rtl/files.f
-	python3 scripts/eco_design.py design.json $(ECO_SRC) > $@.new
+	sed -i 's|^rtl/|$(ECO_SRC)/rtl/|' $(ECO_SRC)/$(FROZEN_LIST)
+	python3 scripts/eco_design.py $(ECO_DESIGN) $(ECO_SRC) > $@.new
 	mv $@.new $@
+
+# The fast grade's synthesis reads the copy
+ifeq ($(DESIGN),ifec_fast)
+$(BUILD)/1_synth.hash: $(ECO_DIR)/design.json
+endif
 
 eco-src: $(ECO_DIR)/design.json
 
@@ -272,6 +300,13 @@ BASE_LEF ?= $(BUILD)/base_views/$(DESIGN).lef
 
 check-eco-lef:
 	cmp $(ECO_LEF) $(BASE_LEF) && echo "check_eco_lef: PASS, the hand-off abstract equals the spared base's"
+
+# The abstract against ifec's, shape by shape, cell names aside
+ABSTRACT_REFERENCE ?= build/ifec/views/ifec.lef
+ABSTRACT_CANDIDATE ?= $(VIEWS)/$(DESIGN).lef
+
+check-abstract:
+	python3 scripts/compare_abstract.py $(ABSTRACT_REFERENCE) $(ABSTRACT_CANDIDATE)
 
 # -----------------------------------------------------------------------------
 # Picture
@@ -342,6 +377,60 @@ check-largest4:
 # ifec64's layout against the checksums of release 2.0's
 check-ifec64-layout:
 	grep -v '^#' tests/cases/ifec64_release_2_0.sha256 | sha256sum --check --strict
+
+# ifec's spared base and metal-only ECO against the checksums of release 2.1's
+check-ifec-layout:
+	grep -v '^#' tests/cases/ifec_release_2_1.sha256 | sha256sum --check --strict
+
+# Cells of a database by region, ACS loop class and flavour, as the Vt plan
+# by stage sees them, the spares in a row of their own
+VT_CLASS_DB ?= $(BUILD)/3_scan.odb
+
+vt-classes:
+	@mkdir -p $(BUILD)/reports
+	BUILD=$(BUILD) VT_CLASS_DB=$(VT_CLASS_DB) VT_CLASS_REPORT=$(BUILD)/reports/vt_classes_$(basename $(notdir $(VT_CLASS_DB))).rpt \
+	  $(LAYOUT_SHELL) scripts/vt_classes.tcl
+
+# Worst setup slack of each path group of a layout stage at SS, with global
+# route parasitics where the stage has a global route
+PLACED_PATHS_STAGE ?= 7_groute
+
+placed-paths:
+	BUILD=$(BUILD) PLACED_PATHS_STAGE=$(PLACED_PATHS_STAGE) \
+	  PLACED_PATHS_REPORT=$(BUILD)/reports/$(PLACED_PATHS_STAGE).paths.rpt \
+	  $(LAYOUT_SHELL) scripts/placed_paths.tcl > $(BUILD)/logs/placed_paths_$(PLACED_PATHS_STAGE).log \
+	  || { tail -20 $(BUILD)/logs/placed_paths_$(PLACED_PATHS_STAGE).log; exit 1; }
+	@cat $(BUILD)/reports/$(PLACED_PATHS_STAGE).paths.rpt
+
+# Pin places of the fast grade, generated from ifec's hand-off abstract
+FAST_PINS_SOURCE ?= build/ifec/views/ifec.lef
+
+fast-pins:
+	python3 scripts/abstract_pins.py $(FAST_PINS_SOURCE) \
+	  --source "ifec.lef of release 2.1 (SHA-256 $$(sha256sum $(FAST_PINS_SOURCE) | cut -c1-16)...)" \
+	  > flow/ifec_fast/pins.tcl
+
+# The fast grade's bench simulates its wrapper: one run of the bench on the
+# level's patched copy, with the defines of its design description and a
+# probe bound into ifec_fast that prints its own instance path
+BENCH_TOP_DESIGN ?= $(ECO_DIR)/design.json
+BENCH_TOP_WORK    = $(BUILD)/bench_top
+
+check-bench-top:
+	@rm -rf $(BENCH_TOP_WORK)
+	@mkdir -p $(BENCH_TOP_WORK)
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	  print("\n".join(["+define+%s=%s" % item for item in design["bench"]["defines"].items()] \
+	  + ["-f $(RTL_LIST)", "$(ASAP7)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v", \
+	  "rtl/model/fakeram7_64x256.sv"] + design["bench"]["files"] + ["tests/cases/ifec_fast_top_probe.sv"]))' \
+	  $(BENCH_TOP_DESIGN) > $(BENCH_TOP_WORK)/files.f
+	tools/simulate.sh ifec_tb $(BENCH_TOP_WORK)/files.f +test=workload +seed=1 +period_ns=1.0541 \
+	  > $(BENCH_TOP_WORK)/bench.log 2>&1 || { tail -5 $(BENCH_TOP_WORK)/bench.log; exit 1; }
+	@grep -e '^bench_top:' -e 'BENCH' $(BENCH_TOP_WORK)/bench.log || true
+	@grep -q '^bench_top: ifec_fast at ifec_tb\.dut\.' $(BENCH_TOP_WORK)/bench.log \
+	  && grep -q '^BENCH PASS' $(BENCH_TOP_WORK)/bench.log \
+	  && echo "check_bench_top: PASS, the bench ran ifec_fast as its module under test" \
+	  || { echo "check_bench_top: FAIL, no run of ifec_fast under ifec_tb.dut that passed"; exit 1; }
 
 # Threshold-voltage shares of a netlist
 check-vt-mix:
@@ -467,4 +556,5 @@ signoff: gds leakage scan-enable metal-eco views $(BUILD)/base_views/$(DESIGN).l
 .PHONY: floorplan scan gplace stitch place spares groute cts route eco final gds picture congestion-map ci signoff \
         leakage scan-enable views handoff check-scan-shift check-reset-rtl check-reset-netlist check-vt-mix check-spares \
         check-floorplan check-overflow check-clock-skew check-lef check-largest4 worst-paths leakage-split sram-paths hold-buffers \
-        power-estimate eco-src eco-synth metal-eco check-eco-lef check-ifec64-layout eco-drc-windows
+        power-estimate eco-src eco-synth metal-eco check-eco-lef check-abstract check-ifec64-layout check-ifec-layout eco-drc-windows \
+        vt-classes placed-paths check-bench-top fast-pins
