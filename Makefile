@@ -417,20 +417,7 @@ BENCH_TOP_DESIGN ?= $(ECO_DIR)/design.json
 BENCH_TOP_WORK    = $(BUILD)/bench_top
 
 check-bench-top:
-	@rm -rf $(BENCH_TOP_WORK)
-	@mkdir -p $(BENCH_TOP_WORK)
-	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
-	  print("\n".join(["+define+%s=%s" % item for item in design["bench"]["defines"].items()] \
-	  + ["-f $(RTL_LIST)", "$(ASAP7)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v", \
-	  "rtl/model/fakeram7_64x256.sv"] + design["bench"]["files"] + ["tests/cases/ifec_fast_top_probe.sv"]))' \
-	  $(BENCH_TOP_DESIGN) > $(BENCH_TOP_WORK)/files.f
-	tools/simulate.sh ifec_tb $(BENCH_TOP_WORK)/files.f +test=workload +seed=1 +period_ns=1.0541 \
-	  > $(BENCH_TOP_WORK)/bench.log 2>&1 || { tail -5 $(BENCH_TOP_WORK)/bench.log; exit 1; }
-	@grep -e '^bench_top:' -e 'BENCH' $(BENCH_TOP_WORK)/bench.log || true
-	@grep -q '^bench_top: ifec_fast at ifec_tb\.dut\.' $(BENCH_TOP_WORK)/bench.log \
-	  && grep -q '^BENCH PASS' $(BENCH_TOP_WORK)/bench.log \
-	  && echo "check_bench_top: PASS, the bench ran ifec_fast as its module under test" \
-	  || { echo "check_bench_top: FAIL, no run of ifec_fast under ifec_tb.dut that passed"; exit 1; }
+	BENCH_TOP_WORK=$(BENCH_TOP_WORK) tools/bench_top.sh $(BENCH_TOP_DESIGN) $(RTL_LIST)
 
 # Threshold-voltage shares of a netlist
 check-vt-mix:
