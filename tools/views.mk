@@ -33,3 +33,7 @@ $(BUILD)/views/$(DESIGN)_shift.sdc: $(BUILD)/14_sdc.hash
 # The abstract of the spared base, which the metal-only ECO's must equal
 $(BUILD)/base_views/$(DESIGN).lef: $(BUILD)/14_abstract.hash $(BUILD)/15_scan_enable.odb
 	$(call view_session,14_abstract_base,HANDOFF_STAGE=15_scan_enable VIEWS_DIR=$(BUILD)/base_views,14_abstract)
+
+# The abstract of the placed database, which CI compares before any routing
+$(BUILD)/placed_views/$(DESIGN).lef: $(BUILD)/$(PLACED_STAGE).odb flow/14_abstract.tcl
+	$(call view_session,14_abstract_placed,HANDOFF_STAGE=$(PLACED_STAGE) VIEWS_DIR=$(BUILD)/placed_views,14_abstract)
