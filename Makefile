@@ -231,7 +231,7 @@ ECO_COPIED  = $(wildcard rtl/*.sv rtl/*.f rtl/model/*.sv tb/*.sv tb/*.f model/*.
 # The fast grade's copy takes one more bench patch, which names its top
 # module as the module under test, and its own design description
 ifeq ($(DESIGN),ifec_fast)
-ECO_PATCHES += designs/ifec_fast_bench.patch
+ECO_PATCHES += designs/ifec_fast_bench.patch designs/ifec_fast_reset_x.patch
 ECO_DESIGN   = designs/ifec_fast.json
 endif
 
@@ -308,6 +308,8 @@ ABSTRACT_CANDIDATE ?= $(VIEWS)/$(DESIGN).lef
 check-abstract:
 	python3 scripts/compare_abstract.py $(ABSTRACT_REFERENCE) $(ABSTRACT_CANDIDATE)
 
+placed-abstract: $(BUILD)/placed_views/$(DESIGN).lef
+
 # -----------------------------------------------------------------------------
 # Picture
 # -----------------------------------------------------------------------------
@@ -358,8 +360,13 @@ check-scan-shift:
 	tclsh scripts/scan_shift_sim.tcl $(SCAN_NETLIST) $(BUILD)/scan_chains.txt
 
 # Four-state reset of the RTL and of a netlist, with the level's top, and
-# with RESET_BENCH the bench of the patched copy
+# with RESET_BENCH the bench of the patched copy, which the fast grade takes
+# by default
+ifeq ($(DESIGN),ifec_fast)
+RESET_BENCH ?= $(ECO_SRC)/tests/reset_x/ifec_reset_x_tb.sv
+else
 RESET_BENCH ?= tests/reset_x/ifec_reset_x_tb.sv
+endif
 
 check-reset-rtl:
 	BUILD=$(BUILD) RESET_TOP=$(DESIGN) RESET_BENCH=$(RESET_BENCH) tools/reset_sim.sh $(RTL_LIST)
@@ -544,4 +551,4 @@ signoff: gds leakage scan-enable metal-eco views $(BUILD)/base_views/$(DESIGN).l
         leakage scan-enable views handoff check-scan-shift check-reset-rtl check-reset-netlist check-vt-mix check-spares \
         check-floorplan check-overflow check-clock-skew check-lef check-largest4 worst-paths leakage-split sram-paths hold-buffers \
         power-estimate eco-src eco-synth metal-eco check-eco-lef check-abstract check-ifec64-layout check-ifec-layout eco-drc-windows \
-        vt-classes placed-paths check-bench-top fast-pins
+        vt-classes placed-paths check-bench-top fast-pins placed-abstract

@@ -67,7 +67,7 @@ check "sign-off configurations" \
     bash -c 'for file in signoff/*.toml; do signoff validate "$file" || exit 1; done'
 
 # -----------------------------------------------------------------------------
-# Function of both levels, beside the flow
+# Function of the levels, beside the flow
 # -----------------------------------------------------------------------------
 
 # Lock, design, the twelve bench runs, coverage and mutants of each level,
@@ -86,12 +86,44 @@ background "function ifec metal eco" \
     signoff run signoff/ifec_metal_eco.toml --only design,bench,coverage,mutants -j 3 \
     --out build/signoff/ci_function_ifec_metal_eco
 
+# The fast grade's patched copy: its design, the twelve runs at 1.0541 ns,
+# coverage and mutants, and one run that names the wrapper under test
+check "fast grade patched sources" make DESIGN=ifec_fast eco-src
+background "function ifec_fast" \
+    signoff run signoff/ifec_fast.toml --only lock,design,bench,coverage,mutants -j 3 \
+    --out build/signoff/ci_function_ifec_fast
+check "ifec_fast bench top" make DESIGN=ifec_fast check-bench-top
+
 # -----------------------------------------------------------------------------
-# Flow of the level under work through placement
+# Flows
 # -----------------------------------------------------------------------------
 
-# ifec64 through global placement, stitching and legal placement; ifec's
-# flow runs in make signoff
+# ifec_fast through legal placement, spares and global route, with the
+# checks of the other levels, its overflow and its placed abstract against
+# ifec's
+check "ifec_fast flow to global route" make DESIGN=ifec_fast THREADS=$THREADS groute
+check "ifec_fast constraints macros supplies" \
+    make DESIGN=ifec_fast THREADS=$THREADS check-constraints CHECK_STAGE=6_spares
+check "ifec_fast equivalence" \
+    make DESIGN=ifec_fast THREADS=$THREADS equiv EQ_NETLIST=build/ifec_fast/6_spares.v
+check "ifec_fast early sign-off" \
+    signoff run signoff/ifec_fast.toml --early build/ifec_fast/6_spares.def -j "$THREADS" \
+    --out build/signoff/ci_early_ifec_fast
+check "ifec_fast floorplan and scan rules" \
+    make DESIGN=ifec_fast check-floorplan FLOORPLAN_DEF=build/ifec_fast/6_spares.def
+check "ifec_fast overflow" make DESIGN=ifec_fast check-overflow
+
+# ifec's release 2.1 layout rebuilt to its metal-only ECO, held to its
+# checksums, and its abstract the reference of the fast grade's
+check "ifec synthesis" make THREADS=$THREADS synth
+check "ifec release 2.1 rebuild" make THREADS=$THREADS metal-eco
+check "ifec release 2.1 layout" make check-ifec-layout
+check "ifec abstract" make THREADS=$THREADS build/ifec/views/ifec.lef
+check "ifec_fast placed abstract" make DESIGN=ifec_fast THREADS=$THREADS placed-abstract
+check "ifec_fast abstract against ifec" \
+    make DESIGN=ifec_fast check-abstract ABSTRACT_CANDIDATE=build/ifec_fast/placed_views/ifec_fast.lef
+
+# ifec64 through global placement, stitching and legal placement
 check "ifec64 flow to placement" make DESIGN=ifec64 THREADS=$THREADS place
 check "ifec64 constraints macros supplies" \
     make DESIGN=ifec64 THREADS=$THREADS check-constraints CHECK_STAGE=6_place
@@ -103,9 +135,7 @@ check "ifec64 early sign-off" \
 check "ifec64 floorplan and scan rules" \
     make DESIGN=ifec64 check-floorplan FLOORPLAN_DEF=build/ifec64/6_place.def
 
-# ifec is not placed here, so its constraints are held to its synthesized
-# netlist
-check "ifec synthesis" make THREADS=$THREADS synth
+# ifec's constraints are held to its synthesized netlist
 check "ifec early sign-off" \
     signoff run signoff/ifec.toml --early build/ifec/1_synth.v -j "$THREADS" \
     --out build/signoff/ci_early_ifec

@@ -92,7 +92,7 @@ reason = "the slave answers only OKAY (0) or SLVERR (2), so bit 0 of each respon
 # -----------------------------------------------------------------------------
 
 [power]
-workload = "test=workload,seed=1"
+workload = "test=workload,seed=1,period_ns=1.0541"
 
 # -----------------------------------------------------------------------------
 # Scan enable target
@@ -127,4 +127,76 @@ build   = "python3 tests/faults/drop_bench_define.py build/ifec_fast/eco/design.
 command = "make DESIGN=ifec_fast check-bench-top"
 says    = "check_bench_top: FAIL"
 needs   = ["build/ifec_fast/eco/design.json"]
+release = true
+
+# u_ifec.u_control.slot shifts from two flops up its chain, so one flop drops out
+[[fault]]
+name    = "scan_flop_skipped"
+build   = "python3 tests/faults/skip_scan_flop.py build/ifec_fast/11_final.v u_ifec.u_control.slot"
+command = "make DESIGN=ifec_fast check-scan-shift SCAN_NETLIST=build/ifec_fast/11_final.v"
+says    = "1 scan chains are broken"
+needs   = ["build/ifec_fast/11_final.v"]
+release = true
+
+# The reset input of the gate that feeds u_ifec.u_control.slot tied to another input
+[[fault]]
+name    = "slot_without_reset_netlist"
+build   = "python3 tests/faults/drop_flop_reset.py build/ifec_fast/11_final.v u_ifec.u_control.slot u_ifec.reset_copy"
+command = "make DESIGN=ifec_fast check-reset-netlist RESET_NETLIST=build/ifec_fast/11_final.v"
+says    = "out_llr0 is unknown"
+needs   = ["build/ifec_fast/11_final.v"]
+release = true
+
+# Every full adder, majority and AO32 cell swapped to SLVT, as a blanket timing fix would
+[[fault]]
+name    = "acs_cells_slvt"
+build   = "python3 tests/faults/swap_to_slvt.py build/ifec_fast/11_final.v FA MAJ AO32"
+command = "make DESIGN=ifec_fast check-vt-mix VT_MIX_INPUT=build/ifec_fast/11_final.v"
+says    = "vt_mix: FAIL (SLVT"
+needs   = ["build/ifec_fast/11_final.v"]
+release = true
+
+# The lower west SRAM turned by 180 degrees, so its pins face the die edge
+[[fault]]
+name    = "sram_turned"
+build   = "python3 tests/faults/turn_macro.py build/ifec_fast/11_final.def u_ifec.u_store.u_bank0_low.u_macro S"
+command = "make DESIGN=ifec_fast check-floorplan FLOORPLAN_DEF=build/ifec_fast/11_final.def"
+says    = "R180, west column wants MY"
+needs   = ["build/ifec_fast/11_final.def"]
+release = true
+
+# The clock pin of the lower west SRAM moved from its buffer to the clk port net
+[[fault]]
+name    = "sram_clock_on_port"
+build   = "python3 tests/faults/move_def_pin.py build/ifec_fast/11_final.def u_ifec.u_store.u_bank0_low.u_macro clk clk"
+command = "make DESIGN=ifec_fast check-clock-skew CLOCK_DEF=build/ifec_fast/11_final.def CLOCK_SPEF=build/ifec_fast/10_eco.spef"
+says    = "sinks hang on the port clk"
+needs   = ["build/ifec_fast/11_final.def", "build/ifec_fast/10_eco.spef"]
+release = true
+
+# One SRAM clock pin moved two buffers up its tree, onto an earlier branch
+[[fault]]
+name    = "sram_clock_on_early_branch"
+build   = "python3 tests/faults/bypass_clock_buffer.py build/ifec_fast/11_final.def u_ifec.u_store.u_bank0_low.u_macro clk --levels 2"
+command = "make DESIGN=ifec_fast check-clock-skew CLOCK_DEF=build/ifec_fast/11_final.def CLOCK_SPEF=build/ifec_fast/10_eco.spef"
+says    = "clock offset of u_ifec.u_store.u_bank0_low.u_macro"
+needs   = ["build/ifec_fast/11_final.def", "build/ifec_fast/10_eco.spef"]
+release = true
+
+# One stream input pin of the abstract moved by a track, off ifec's place
+[[fault]]
+name    = "abstract_pin_moved"
+build   = "python3 tests/faults/move_lef_pin.py build/ifec_fast/views/ifec_fast.lef in_valid 0.054"
+command = "make DESIGN=ifec_fast check-abstract"
+says    = "pin in_valid M4 RECT"
+needs   = ["build/ifec_fast/views/ifec_fast.lef", "build/ifec/views/ifec.lef"]
+release = true
+
+# An LVT spare of the backward array swapped to RVT
+[[fault]]
+name    = "array_spare_rvt"
+build   = "python3 tests/faults/swap_cell_flavour.py build/ifec_fast/11_final.def spare_g23_xor2 R"
+command = "make DESIGN=ifec_fast check-spares SPARES_DEF=build/ifec_fast/11_final.def"
+says    = "spare_g23_xor2 is RVT in backward, where the plan is LVT"
+needs   = ["build/ifec_fast/11_final.def"]
 release = true
