@@ -425,6 +425,21 @@ if {[info exists interface_band]} {
         $band_width [expr {$band_y1 - $band_y0}] $band_x0 $band_y0 $band_density]
 }
 
+# Where the level asks for it, a band along the pin edge of each SRAM column
+# in the channel is held to a lower cell density, so that the wires into the
+# macro pins keep their tracks
+if {[info exists channel_band]} {
+    lassign $channel_band band_width band_density
+    foreach band_x0 [list [expr {$west_x + $sram_width + $sram_halo}] \
+                         [expr {$east_x - $sram_halo - $band_width}]] {
+        set band [odb::dbBlockage_create $block [expr {round($band_x0 * $dbu)}] [expr {round($core_y0 * $dbu)}] \
+            [expr {round(($band_x0 + $band_width) * $dbu)}] [expr {round($sram_y1 * $dbu)}]]
+        $band setMaxDensity $band_density
+        puts [format "channel band     %.1f x %.1f um at (%.1f, %.1f), cells at most %.0f%%" \
+            $band_width [expr {$sram_y1 - $core_y0}] $band_x0 $core_y0 $band_density]
+    }
+}
+
 set free [expr {[llength [$block getInsts]] - [array size owner]}]
 puts "cells in no region: $free"
 

@@ -6,8 +6,8 @@
 # build/ifec_fast/11_final.def with build/ifec_fast/10_eco.spef. Offsets in ps from the mean clk arrival at the registers.
 
 set sram_offset_windows {
-    u_ifec.u_store.u_bank0_high.u_macro {ss {-74 86} ff {-38 13}}
-    u_ifec.u_store.u_bank0_low.u_macro  {ss {-57 114} ff {-35 26}}
-    u_ifec.u_store.u_bank1_high.u_macro {ss {-54 130} ff {-26 29}}
-    u_ifec.u_store.u_bank1_low.u_macro  {ss {-70 114} ff {-38 22}}
+    u_ifec.u_store.u_bank0_high.u_macro {ss {-54 146} ff {-21 31}}
+    u_ifec.u_store.u_bank0_low.u_macro  {ss {-57 144} ff {-28 39}}
+    u_ifec.u_store.u_bank1_high.u_macro {ss {-54 142} ff {-21 30}}
+    u_ifec.u_store.u_bank1_low.u_macro  {ss {-75 137} ff {-36 36}}
 }
