@@ -30,6 +30,11 @@ checks, and P-21 by the DRC draws of the ECO's run. P-12, hold at FF below
 10 ps in the sign-off of ``ifec``, is aimed at again on the new layout. Runs
 R15 and R16 give their figures.
 
+The plan of the fast grade ``ifec_fast`` was reviewed in the same way before
+its design work, and its five findings (S-1 to S-5) are covered as the table
+says. Run R18 gives the figures of the fast grade's placed trial and first
+full pass.
+
 The findings are summarized in the following table. The last column names the
 testbench run, assertion, check or run record that covers each one.
 
@@ -124,6 +129,23 @@ E-4    Pairs after ``aresetn`` said to be         low       Starts dropped from 
        them                                                 written, open codewords complete       reference model
 E-5    Specification and interface still give     low       Reset value given per level and        Register tables against the patched
        CTRL a reset value of 1                              release in both                        bench's reset-value check
+S-1    Loop cells counted at half their number,   high      Vt plan by stage, classes counted on   ``make vt-classes`` on ``ifec``'s
+       so SLVT on the whole loop breaks the 28%             ``ifec``'s netlist, compare cells      netlist, counts by region, class and
+       cap                                                  SLVT by slack within the target share  flavour at every stage of R18, placed
+                                                                                                   loop paths of R18
+S-2    Combine and other non-loop paths miss in   medium    LVT by slack outside the arrays        ``make placed-paths`` table by group,
+       RVT at the fast clock, RVT floor not                 (under 20 ps, RVT kept at 34% or       Vt counts of R18
+       budgeted                                             more), no RTL change
+S-3    SRAM read path against a typical-only      medium    Kit-ratio derates of the macro (1.56   ``constraints/ifec_fast_func.sdc``,
+       view                                                 late, 0.67 early)                      SRAM path report of R18. The check
+                                                                                                   after the recovery is still open
+S-4    Testbench names ``ifec`` as module under   medium    ``designs/ifec_fast_bench.patch``,     Twelve bench runs of the fast grade's
+       test, so the wrapper is never simulated              ``IFEC_DUT`` = ``ifec_fast``,          sign-off (R18), ``make
+                                                            ``+period_ns=1.0541`` on every run     check-bench-top`` (wrapper's name in
+                                                                                                   the simulator's log)
+S-5    Leakage saving of the fast lane does not   medium    Claim removed, lane leakage at both    Leakage at TT 25 C of R18 before the
+       hold                                                 grades from measured figures           recovery. After the recovery it is
+                                                                                                   still open
 =====  =========================================  ========  =====================================  ======================================
 
 2 Findings
@@ -648,6 +670,94 @@ level, and the interface specification's reset table referred to it. Both
 now give the value by level and release, 0 for the hand-off of ``ifec`` in
 release 2.1 and 1 for the releases before it and for ``ifec64``. The patched
 testbench's reset-value check covers the tables.
+
+2.37 S-1 SLVT share of the loops
+--------------------------------
+
+The plan of the fast grade counted the loop cells of ``ifec`` at about half
+their number. Counted on the netlist of ``ifec`` (section 17.5 of the
+specification), the state, butterfly and compare cells of both arrays come
+to 23,287 of 41,140 cells, 56.6%, and the state and compare cells alone to
+13,790, 33.5%, so SLVT on the whole loop, or even on its state and compare
+cells, breaks the SLVT cap of 28%. Every loop path misses the fast clock by
+about the same amount, so a choice by slack would take them all.
+
+The Vt plan is now chosen by stage. The state registers take SLVT, the
+compare and select cells SLVT in order of setup slack up to a target share
+of 27.5% and LVT beyond it, and the butterflies and the spares of the arrays
+LVT. ``make vt-classes`` counts the classes on the netlist of ``ifec``, and
+run R18 counts the cells by region, class and flavour at every stage and
+reports the placed loop paths.
+
+2.38 S-2 Non-loop paths and the RVT floor
+-----------------------------------------
+
+The combine, branch metric, control and SRAM read paths were pipelined for
+830 MHz. The fast period is 150.7 ps shorter, so the combine's worst path
+before recovery in R08, at +150.5 ps, falls to about -0.2 ps. The loop
+cells, 56.6% of the block, are all SLVT or LVT, and the plan did not budget
+the RVT floor of 30% against LVT outside them.
+
+Outside the arrays, cells with under 20 ps of setup slack take LVT, worst
+first, while RVT stays at 34% or more, and the placed trial must show 32% or
+more. No RTL change is made. A path that only an RTL change could close,
+such as a sixth combine stage, is reported with its cause and listed. The
+placed path table by group (``make placed-paths``) and the Vt counts of run
+R18 cover it.
+
+2.39 S-3 SRAM read path against a typical-only view
+---------------------------------------------------
+
+The macro's view is typical only, and ``ifec`` derates it by 10%, to
+239.8 ps from clock to output at SS. The kit's SDFHx1 is 1.48 times slower
+at SS than at TT, and a macro that slows likewise would take about 323 ps,
+83 ps more. In R08 the read setup slack at SS was +256.1 ps before the
+leakage recovery and +155.4 ps after it. At the fast period these fall to
+about +105.4 and +4.7 ps, and the recovered read path could then fail by
+about 78 ps while sign-off passes.
+
+The constraints of the fast grade derate the macro's delay arcs by the
+kit's own ratios for SDFHx1, 1.56 late and 0.67 early with the 5% OCV
+included (section 17.6 of the specification). The derates in
+``constraints/ifec_fast_func.sdc`` and the SRAM path report of run R18
+cover the routed block before the recovery. The check of the read paths
+after the leakage recovery is still open.
+
+2.40 S-4 Module under test of the testbench
+-------------------------------------------
+
+The testbench names its module under test from the array size, ``ifec`` at
+32 units, and runs at the period of ``ifec`` unless it is given another. On
+the RTL the wrapper ``ifec_fast`` would never be simulated, so a miswired
+port would go unseen, and the flat netlist of the fast grade holds no module
+``ifec`` for a netlist run to find. The workload's activity would also be
+taken at 830 MHz.
+
+``designs/ifec_fast_bench.patch`` takes the module under test from the
+define ``IFEC_DUT``, which the design description of the fast grade sets to
+``ifec_fast``, and leaves the testbench unchanged without it. Every run
+passes ``+period_ns=1.0541``. The twelve bench runs of the fast grade's
+sign-off in run R18 cover it, and ``make check-bench-top`` runs the bench
+with a probe bound into ``ifec_fast`` whose line in the simulator's log
+(``bench_top: ifec_fast at ifec_tb.dut.top_probe``) names the wrapper under
+test. The check fails once ``IFEC_DUT`` is taken out of the design
+description, which ``signoff/ifec_fast.toml`` plants as a fault.
+
+2.41 S-5 Leakage of the fast lane
+---------------------------------
+
+The plan claimed that the fast lane saves the leakage of 128 SRAMs, four in
+each of the 32 slices that a chip no longer needs. At TT an SLVT NAND2x1
+leaks 4,269 pW, against 426 pW in LVT and 45.6 pW in RVT, and an SLVT
+SDFHx1 13,207 pW, and the leakage recovery cannot take SLVT from loops with
+little slack. A slice is then expected near 0.60 mW at TT 25 C against
+0.528 mW for ``ifec``, and a lane of 56 slices near 33.6 mW against 33.8 mW
+for 64 slices of ``ifec``, so the saving does not hold.
+
+The claim is removed, and section 17.9 of the specification gives the
+lane's leakage at both grades as estimates, with the measured figures in
+the run records. The leakage at TT 25 C of run R18 before the recovery
+covers it. The figure after the recovery is still open.
 
 3 Checked and sound
 ===================

@@ -52,6 +52,16 @@ South       ``scan_out``     out    16      both   Scan chain outputs, tied low 
 Every output comes straight from a flip-flop. No path runs from an AXI4-Lite
 input to an AXI4-Lite output through logic alone.
 
+1.1 Fast grade
+--------------
+
+The fast grade ``ifec_fast`` has exactly the ports, registers and reset
+values of ``ifec`` from the hand-off of release 2.1, in which CTRL.ENABLE
+resets to 0, and its pins stand at the same places. It differs only in its
+clock and its cell name. ``clk`` runs at 948.66 MHz with a period of
+1.0541 ns, and ``aclk`` is ``clk`` divided by 2, with a period of
+2.1082 ns. The port budgets of section 5 keep their values at both grades.
+
 2 Streams
 =========
 
@@ -104,6 +114,7 @@ the reset that loads each of them, are given in the following table.
 Register     Reset  Loaded by    Level and release
 ===========  =====  ===========  ===================================================
 CTRL         0      ``aresetn``  ``ifec`` from the hand-off of release 2.1
+CTRL         0      ``aresetn``  ``ifec_fast``
 CTRL         1      ``aresetn``  ``ifec`` releases 1.0, 1.1 and 2.0, and ``ifec64``
 CLIP         31     ``aresetn``  Every level and release
 CODEWORDS    0      ``rst_n``    Every level and release

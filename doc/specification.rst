@@ -15,7 +15,9 @@ trellis. It takes two 4-bit channel LLRs a cycle from the PAM4 demapper and
 hands 56 soft information-bit LLRs a codeword to the RS(544,514) decoder,
 two a cycle. The block is one flat level, ``ifec``, on ASAP7 at 830 MHz. The
 derivative ``ifec64`` (section 14) is the same decoder with 64 ACS units a
-direction and decodes a codeword every 31 cycles.
+direction and decodes a codeword every 31 cycles. The fast grade
+``ifec_fast`` (section 17) is the decoder of release 2.1 hardened again at
+948.66 MHz on the outline of ``ifec``.
 
 The main figures are given in the following table.
 
@@ -378,6 +380,7 @@ Level and release                               CTRL reset
 ``ifec``, spared base of release 2.1            1
 ``ifec``, hand-off of release 2.1               0
 ``ifec64``, with its release 2.0 layout         1
+``ifec_fast``                                   0
 ==============================================  ==========
 
 CTRL and CLIP are written when WSTRB bit 0 is 1, and keep their value
@@ -430,16 +433,18 @@ edge. In mid-traffic, a start taken at edge E'+1 or earlier sees CTRL as it
 stood before the reset. If ENABLE was 1 there, its codeword takes its
 remaining pairs, whatever their edges, and is decoded with the CTRL and CLIP
 values that it sampled. A start taken after edge E'+1 sees the reset value
-of ENABLE. In ``ifec`` from the hand-off of release 2.1 that is 0, and such
-starts are dropped until the enabling write of section 6. In the other
-levels and releases it is 1, and such starts are decoded.
+of ENABLE. In ``ifec`` from the hand-off of release 2.1 and in
+``ifec_fast`` that is 0, and such starts are dropped until the enabling
+write of section 6. In the other levels and releases it is 1, and such
+starts are decoded.
 
 In the first ``aclk`` cycle after ``aresetn`` ends, after edge X', CTRL and
 CLIP still hold their reset values. A read of CTRL can be taken at X'+1 at
 the earliest and returns its reset value, 0x00000000 in ``ifec`` from the
-hand-off of release 2.1 and 0x00000001 in the other levels and releases. A
-write requested at X'+1 lands at X'+2 at the earliest, so the first start
-after the reset that such an ``ifec`` can decode is taken after edge X'+2.
+hand-off of release 2.1 and in ``ifec_fast``, and 0x00000001 in the other
+levels and releases. A write requested at X'+1 lands at X'+2 at the
+earliest, so the first start after the reset that a level with ENABLE
+resetting to 0 can decode is taken after edge X'+2.
 
 8 Test
 ======
@@ -1457,3 +1462,279 @@ the hand-off of ``ifec`` in release 2.1. Its views (GDS, LEF, Liberty,
 netlist, SPEF, SDC) are written from it, and its LEF must equal the spared
 base's. Run R16 (``runs/R16_metal_eco.rst``) gives the edits, the spare that
 was used, the layers changed and the DRC windows judged.
+
+17 Fast grade ifec_fast
+=======================
+
+17.1 Purpose
+------------
+
+The fast grade ``ifec_fast`` is the decoder of release 2.1 hardened again
+for a ``clk`` of 948.66 MHz, the lane's symbol rate of 26.5625 GBd divided
+by 28. The period, 1/948.66 MHz or 1.05412 ns, is set to 1.0541 ns, rounded
+down. A slice still decodes one codeword every 62 cycles, which at that
+clock carries 0.9487 Gb/s of coded data, so 56 slices carry the lane's
+53.125 Gb/s. The fast grade is a drop-in for ``ifec`` in the chip's slice
+array, on the same outline and with the same pins. The lane at both grades
+is compared in the following table.
+
+=====================================  ======================  ======================
+Item                                   ``ifec``                ``ifec_fast``
+=====================================  ======================  ======================
+Core clock ``clk``                     830 MHz, 1.2048 ns      948.66 MHz, 1.0541 ns
+Slices a lane                          64                      56
+Slices on a chip of four lanes         256                     224
+=====================================  ======================  ======================
+
+A chip of four lanes therefore holds 32 slice outlines fewer, about
+0.92 mm2 at the die area of section 9.1. The dynamic power of a lane stays
+about the same, because each slice switches 14% more often and a lane has
+12.5% fewer slices.
+
+17.2 Level and function
+-----------------------
+
+The top module ``ifec_fast`` (``rtl/ifec_fast.sv``) holds ``ifec`` with
+``ACS_UNITS`` = 32 as ``u_ifec`` and has exactly the ports of ``ifec``, so
+every flat instance name starts with ``u_ifec.`` and the hand-off cell has
+its own name. Its function is that of release 2.1's ``ifec``, in which
+CTRL.ENABLE resets to 0. The fast grade is a new base and takes that change
+in its netlist, so make builds it from the patched copy of the sources, the
+frozen RTL, testbench and models with the patches of ``eco/`` applied
+(``make DESIGN=ifec_fast eco-src``, section 16). The frozen sources of
+``ifec`` and ``ifec64`` stay as they are. The main figures are given in the
+following table.
+
+======================================  ==================================================
+Item                                    Value
+======================================  ==================================================
+Top module                              ``ifec_fast``, ``ifec`` at 32 units as ``u_ifec``
+Core clock ``clk``                      948.66 MHz, period 1.0541 ns
+Register clock ``aclk``                 Period 2.1082 ns, ``clk`` divided by 2
+Codeword period                         62 cycles
+Latency, pair 30 to first output        71 cycles at most (section 5.4)
+CTRL reset                              0
+Outline                                 189.702 x 151.740 um, that of ``ifec``
+Design description                      ``designs/ifec_fast.json``
+Layout settings                         ``flow/ifec_fast/config.tcl`` over those of
+                                        ``ifec``
+Limits                                  ``signoff/ifec_fast.limits.toml``
+======================================  ==================================================
+
+The patched copy of the fast grade takes one more patch,
+``designs/ifec_fast_bench.patch``. The testbench names its module under
+test from the array size, ``ifec`` at 32 units, and would leave the wrapper
+unsimulated. With the patch it takes the module from the define
+``IFEC_DUT``, which the level's design description sets to ``ifec_fast``,
+and without the define it is unchanged. Every run of the testbench passes
+``+period_ns=1.0541``, since the testbench otherwise runs at the period of
+``ifec``. Counted in cycles, the schedule of section 5 is unchanged.
+
+17.3 Clocks and port budgets
+----------------------------
+
+``clk`` has a period of 1.0541 ns, and ``aclk`` is ``clk`` divided by 2
+outside the block, 2.1082 ns, with coinciding rising edges. The uncertainty
+(36 ps setup and 8 ps hold, and the crossing values of section 10), the 5%
+OCV, the corners and the 10 ns period of mode ``shift`` are those of
+``ifec``. The constraints are ``constraints/ifec_fast_func.sdc`` and
+``constraints/ifec_fast_shift.sdc``. From the clock tree on, the layout reads
+``constraints/ifec_fast_layout.sdc``, which times ``scan_en`` into every SE
+pin as section 14.10 describes for ``ifec64``.
+
+The port budgets keep their absolute values, because the demapper, the RS
+decoder and the control fabric outside the block are the same at both
+grades. The time left inside the block then shrinks with the period, as
+given in the following table. Port registers at the edges of the block
+meet these times.
+
+===========================  ======  ==========  ==================  ==================
+Ports                        Clock   Budget      Inside,             Inside,
+                                     outside     1.0541 / 2.1082 ns  1.2048 / 2.4096 ns
+===========================  ======  ==========  ==================  ==================
+``rst_n``, ``in_*`` (west)   clk     480 ps      574.1 ps            724.8 ps
+``out_*`` (east)             clk     540 ps      514.1 ps            664.8 ps
+``aresetn``, ``axi_*``       aclk    1.3 ns      808.2 ps            1,109.6 ps
+``scan_*``, mode ``shift``   both    4 ns        6 ns                6 ns
+===========================  ======  ==========  ==================  ==================
+
+17.4 ACS loop budget
+--------------------
+
+The recursion of section 11 must complete in one ``clk`` cycle at the fast
+clock too. On the routed spared base of ``ifec`` (run R15) the worst
+backward loop path has 62 ps of setup slack at SS at the 1,205 ps period,
+so at 1,054 ps it would miss by about 88 ps. Its 1,057 ps from clock pin to
+D pin hold the stages given in the following table.
+
+==================================================  ============
+Stage                                               Delay
+==================================================  ============
+Metric flip-flop, clock to output, RVT              about 144 ps
+Butterfly                                           about 290 ps
+Compare (full adders, majority and XNOR cells)      about 400 ps
+Select                                              about 170 ps
+Clock pin to D pin                                  1,057 ps
+==================================================  ============
+
+In the kit's SS tables SLVT is 30 to 38% faster than RVT and 15 to 19%
+faster than LVT, at one table point, as the following table shows for two
+cells of the loop.
+
+=========  ========  ========  ========
+Cell       RVT       LVT       SLVT
+=========  ========  ========  ========
+NAND2x1    34.5 ps   27.9 ps   23.7 ps
+AO21x1     43.0 ps   32.7 ps   26.6 ps
+=========  ========  ========  ========
+
+SLVT on the state flip-flops, the compare and the select gains about
+150 ps, which would close the loop with about 60 ps left for the clock trees
+and routing of the new layout. This is an estimate, and the placed trial
+must show it.
+
+17.5 Threshold voltage
+----------------------
+
+The limits of section 12 apply. The loop paths of an array miss the fast
+clock by nearly the same amount, so a choice by slack would take every loop
+cell, and the flavours are chosen by stage of the ACS loop, as in section
+14.6. The loop and its butterfly cells are found as section 14.6 describes,
+and the other loop cells (candidate sums, compares and select) are compare
+cells. Mask cells lie outside the loop and are driven only by the select
+registers, and feed cells are the other cells in the fan-in of the state
+registers. The state registers are ``metric`` and ``valid`` of each array
+and their holding copies ``g_hold.held_metric`` and ``g_hold.held_valid``.
+
+``make vt-classes`` counted the classes on the netlist of ``ifec``, the
+``3_scan`` database of its spared base before any repair, with 41,140
+standard cells. The counts are given in the following table.
+
+==========  =======  ========
+Class       Forward  Backward
+==========  =======  ========
+State       768      768
+Butterfly   4,640    4,857
+Compare     6,022    6,232
+Mask        54       69
+Feed        33       34
+Total       11,517   11,960
+==========  =======  ========
+
+The state and compare cells come to 13,790, 33.5% of the block, above the
+SLVT cap of 28%, so not all of them can take SLVT. The flavours are
+assigned as given in the following table.
+
+==================================  ===================================================
+Cells                               Flavour
+==================================  ===================================================
+State registers                     SLVT
+Compare and select cells            SLVT in order of setup slack up to 27.5% of the
+                                    block, LVT beyond it
+Butterflies                         LVT
+Spare cells of the arrays           LVT
+Mask, feed and other array cells    As synthesized, SLVT lowered to LVT
+Cells outside the arrays            RVT, except that cells with under 20 ps of setup
+                                    slack take LVT, worst first, while RVT stays at
+                                    34% of the block or more
+Clock cells                         Flavour kept
+Hold buffers                        RVT
+==================================  ===================================================
+
+The requirements set the RVT floor at 30%, and the placed trial must show
+32% or more. The layout applies the plan, restores it after every repair
+and counts the cells by region, class and flavour at every stage, as in
+section 14.6.
+
+No RTL change is made in the fast grade. A path that only an RTL change
+could close, for example a sixth combine stage, which the latency budget of
+section 5.4 would allow, is reported with its cause and listed.
+
+17.6 SRAM derates
+-----------------
+
+The macro's Liberty view is typical only, and ``ifec`` derates it by 10%
+(section 11). The constraints of the fast grade derate its delay arcs by
+the kit's own ratios for the clock to QN arc of the RVT SDFHx1, measured at
+a 40 ps clock slew and 2.88 fF, with the 5% OCV of every other cell on top.
+The ratios and the derates, rounded outward, are given in the following
+table.
+
+=====================  ==========  ==========  ====================  ======
+Side                   Ratio rise  Ratio fall  With OCV              Derate
+=====================  ==========  ==========  ====================  ======
+Late, SS to TT         1.45        1.48        1.48 x 1.05 = 1.554   1.56
+Early, FF to TT        0.72        0.71        0.71 x 0.95 = 0.675   0.67
+=====================  ==========  ==========  ====================  ======
+
+Across the table of that arc the SS to TT ratio runs from 1.41 to 1.58 and
+the FF to TT ratio from 0.67 to 0.73. The setup and hold checks at the
+macro's pins keep the typical view. Mode ``shift`` takes the same derates
+(``constraints/ifec_fast_shift.sdc``), so that the read hold is judged
+alike in both modes. Every figure that rests on the view is still an
+estimate.
+
+17.7 Floorplan
+--------------
+
+The outline is that of ``ifec``, 189.702 x 151.740 um with a core of
+185.382 x 147.420 um. The pins stand at the same places on the same layers,
+and the reserved M7 tracks and the M8 and M9 supply straps are those of
+``ifec`` (section 9.4). A pin placement driven by the netlist would move
+them, so the floorplan places each signal pin at its place in the hand-off
+abstract of ``ifec`` (``flow/ifec_fast/pins.tcl``, generated from that
+abstract by ``make fast-pins``). ``make check-abstract`` compares the
+abstract of the fast grade with that of ``ifec`` shape by shape, the cell's
+name aside, and fails on a pin moved by one track.
+
+The regions, the SRAM group and its channel start from those of ``ifec``
+(section 9.2), with the three changes given in the following table. Each
+was made for a cause that a placed trial of run R18 showed.
+
+==============================  =============================  ==============================================
+Setting                         ``ifec``                       ``ifec_fast``
+==============================  =============================  ==============================================
+Region order after the arrays   combine, output, regs, input   combine, input, output, regs
+Array density                   62%                            55%, columns 34.2 x 80.9 and 30.8 x 117.4 um
+SRAM channel                    no band                        6 um band at 50% along each column's pin edge
+==============================  =============================  ==============================================
+
+The input strip claims the logic that it shares with the output buffer
+before the output strip does. In the order of ``ifec`` the output strip
+took the slot decode of the control, and the path from the slot register
+crossed the die twice, at -708 ps at the first placement. The arrays fill
+their columns at 55% because at 62% the backward column overflowed by 11
+tracks at global route, at 57% by 2. With the pins at the places of
+``ifec``, ten vertical edges of the channel beside the pins of the lower
+west SRAM stood one track over, and the bands along the pin edges, which
+shape only global placement, cleared them.
+
+17.8 Spare cells
+----------------
+
+The fast grade is a new base, so it carries spare groups by the plan of
+section 15 from its first layout, with the mix, pitches, flavours and rules
+of sections 15.1 to 15.4. The spares of the arrays are LVT, and the Vt plan
+keeps the flavour of every spare.
+
+17.9 Power, IR drop and leakage
+-------------------------------
+
+The workload power rises with the clock. The static drop of ``ifec`` was
+1.56%, so about 1.8% is expected, within the limit of 3% (section 9.4).
+SLVT cells leak about ten times as much as LVT cells. At TT an SLVT NAND2x1
+leaks 4,269 pW, an LVT one 426 pW and an RVT one 45.6 pW, and an SLVT
+SDFHx1 leaks 13,207 pW. A slice of the fast grade is therefore expected to
+leak more than one of ``ifec``, and a lane of 56 slices about as much as a
+lane of 64 slices of ``ifec``. The estimates are given in the following table, beside the
+figures of the spared base of ``ifec`` (run R15), and the measured figures
+of the fast grade are given in its run records.
+
+=====================================  ==================  ==========================
+Item                                   ``ifec`` (R15)      ``ifec_fast``, estimate
+=====================================  ==================  ==========================
+Workload power a slice, TT             40.75 mW            about 46.6 mW
+Static IR drop                         1.56%               about 1.8%
+Leakage a slice, TT 25 C               0.528 mW            about 0.60 mW
+Leakage a lane, TT 25 C                33.8 mW, 64 slices  about 33.6 mW, 56 slices
+=====================================  ==================  ==========================
