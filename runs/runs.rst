@@ -14,7 +14,9 @@ sign-off ran, otherwise the router's. R13 and R14 give ``ifec64``'s
 handed-off database; R14 also signed off ``ifec`` with R09's figures.
 R15 and R16 give ``ifec``'s spared base and its metal-only ECO, the
 hand-off of release 2.1, and R17 signs off both levels from a fresh
-checkout of release 2.1.
+checkout of release 2.1. R18 gives the placed trials and the first full
+pass of the fast grade ``ifec_fast`` at 1.0541 ns, before its leakage
+recovery.
 
 ===  ==========================  =======  =====  ======  =====  ========  =====  ==========
 Run  Stage reached               Commit   WNS    TNS     Hold   Overflow  DRC    Cell area
@@ -36,4 +38,5 @@ R14  release 2.0, PASS           182f04e  +22.5  0       +12.1  36, 23    0     
 R15  ifec spared base, PASS      4235b8d  +16.0  0       +13.2  0         0      6,913 um2
 R16  ifec metal-only ECO, PASS   4235b8d  +16.0  0       +13.2  0         0      6,913 um2
 R17  release 2.1, PASS           8bc0106  +16.0  0       +13.2  0         0      6,913 um2
+R18  ifec_fast full pass, PASS   cec2725  +49.6  0       +13.3  0         0      7,198 um2
 ===  ==========================  =======  =====  ======  =====  ========  =====  ==========

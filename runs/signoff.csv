@@ -41,6 +41,20 @@ ifec64_leakage,setup_slack_ns,0.022526
 ifec64_leakage,synth_cells,75235
 ifec64_leakage,timed_endpoints,51680
 ifec64_leakage,wire_length_um,880343
+ifec_fast,bench_codeword_cycles,62
+ifec_fast,bench_latency_cycles,65
+ifec_fast,cell_area_um2,7198.25
+ifec_fast,core_area_um2,27329
+ifec_fast,die_area_um2,28785.4
+ifec_fast,excepted_endpoints,0
+ifec_fast,exceptions,1
+ifec_fast,hold_slack_ns,0.013304
+ifec_fast,period_ns,1.0541
+ifec_fast,power_mw,46.2233
+ifec_fast,setup_slack_ns,0.049614
+ifec_fast,synth_cells,42465
+ifec_fast,timed_endpoints,34646
+ifec_fast,wire_length_um,533314
 ifec_leakage,bench_codeword_cycles,62
 ifec_leakage,bench_latency_cycles,65
 ifec_leakage,cell_area_um2,6913.3
