@@ -10,7 +10,7 @@ BUILD        ?= build/$(DESIGN)
 THREADS      ?= 8
 FLOW_HOME    ?= /opt/orfs/flow
 SYNTH_EFFORT ?= high
-SYNTH_SDC    ?= constraints/func.sdc
+SYNTH_SDC    ?= $(if $(filter ifec_fast,$(DESIGN)),constraints/ifec_fast_func.sdc,constraints/func.sdc)
 RTL_LIST     ?= rtl/files.f
 
 # Read when the stamp is made, since a level's list can lie in a copy that
