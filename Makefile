@@ -26,7 +26,6 @@ endif
 FROZEN_LIST := $(RTL_LIST)
 ifeq ($(DESIGN),ifec_fast)
 RTL_LIST    := $(BUILD)/eco/src/$(FROZEN_LIST)
-SYNTH_SDC   := constraints/ifec_fast_func.sdc
 endif
 
 # The database that a level hands off: ifec's metal-only ECO of its spared
