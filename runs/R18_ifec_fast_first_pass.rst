@@ -199,6 +199,26 @@ Mutants caught, all / control              100 / 80%           96.7 / 90%
 
 [1] R15 gives these for the handed-off ``15_scan_enable`` of ``ifec``.
 
+The cells of the routed block by region and flavour, from the Vt report of
+``11_final``, are given in the following table. The RVT cells of the arrays
+are mask and feed cells, which keep their synthesized flavour, and hold
+cells, which the plan keeps at RVT wherever they stand (870 of them in the
+compare class of the loops).
+
+==============  ======  ======  ======  ======
+Region          RVT     LVT     SLVT    Total
+==============  ======  ======  ======  ======
+Input strip     1,368   29      2       1,399
+Output strip    2,356   175     2       2,533
+Register file   298     6       1       305
+Forward array   1,668   6,856   5,145   13,669
+Backward array  3,846   7,098   5,712   16,656
+Combine         9,392   80      0       9,472
+No region       5,948   805     0       6,753
+Spares          518     70      0       588
+Total           25,394  15,119  10,862  51,375
+==============  ======  ======  ======  ======
+
 The SRAM read path carries the kit-ratio derate (``fakeram7_64x256``
 340.1 ps from clock to output at SS, against 239.8 ps at a 10% derate) and
 keeps +150.3 ps before recovery. The worst setup path is a forward branch
