@@ -252,6 +252,11 @@ The nine planted faults of ``signoff/ifec_fast.toml`` run at a release
 only. Each was planted by hand in a copy of the project on this build and
 made its check fail with the expected message.
 
+A clean clone of commit 333f592 ran ``.ci/run`` with an empty environment
+(27 checks passed, 0 failed, 11 minutes) and then ``make DESIGN=ifec_fast
+gds`` with 8 threads, which gave ``6_spares.def`` and ``11_final.def``
+byte-identical to this build's (MD5 5e7dea65... and 4e5e65e5...).
+
 4 Releases 2.1 kept
 ===================
 
