@@ -36,12 +36,10 @@ set region_regs     {u_ifec.u_regs.*}
 # placement at 1,054 ps).
 set region_order    {forward backward combine input output regs}
 
-# The arrays fill their columns at 53%, against 62% for the other regions.
-# At 62% the backward column (30.8 x 104.1 um) overflowed by 11 tracks at the
-# first global route, all inside it, where ifec's had none, because the
-# SLVT plan and the fast clock's repair add about 600 cells to that array.
-# At 57% (113.2 um tall) two vertical edges in its middle stayed one track
-# over, and at 55% (117.4 um tall), with the pins at ifec's places, one.
+# The arrays fill their columns at 55%, against 62% for the other regions.
+# At 62% the backward column overflowed inside itself at the first global
+# route, where ifec's had none, because the SLVT plan and the fast clock's
+# repair add about 600 cells to that array. The densities tried are in R18.
 set array_density   0.55
 
 # With the pins at ifec's places, ten vertical edges of the SRAM channel
@@ -82,8 +80,9 @@ set vt_rvt_target        34.0
 # Clock, repair and hold buffers join the region of the cells they serve
 set adopt_new_cells  1
 
-# The SRAM clocks tap the net one level above the registers' leaf net, against
-# two for ifec. Their offset windows' early side is the read hold without the
-# SRAM's clock-to-output: tapped two levels up, the upper two SRAMs came 7.6
-# and 8.3 ps too early at FF on the routed block.
+# The SRAM clocks tap the net one level above the registers' leaf net (2),
+# where ifec taps two levels above it (3). Their offset windows' early side is
+# the read hold without the SRAM's clock-to-output, and tapped two levels up
+# the upper two SRAMs came 7.6 and 8.3 ps too early at FF on the routed block.
 set sram_clock_tap   2
+
