@@ -13,8 +13,12 @@ set handoff $::env(HANDOFF_STAGE)
 set mode   $::env(MODE)
 set corner $::env(CORNER)
 
-# The shift mode times the scan enable
-set mode_sdc [dict get {func constraints/func.sdc shift constraints/shift_se.sdc} $mode]
+# The shift mode times the scan enable. A level with constraints of its own
+# names them in its settings.
+if {![info exists mode_sdcs]} {
+    set mode_sdcs {func constraints/func.sdc shift constraints/shift_se.sdc}
+}
+set mode_sdc [dict get $mode_sdcs $mode]
 
 # -----------------------------------------------------------------------------
 # One corner only
@@ -34,10 +38,24 @@ read_spef $build/$handoff.spef
 # -----------------------------------------------------------------------------
 
 # The model would count the driver of the clock port into every arc, so the
-# set_driving_cell lines are left out of a run-time copy of the constraints
-set channel [open $mode_sdc]
-set lines [split [read $channel] \n]
-close $channel
+# set_driving_cell lines are left out of a run-time copy of the constraints.
+# The project's files that a mode sources are copied in line, so that their
+# drivers go too.
+proc sdc_lines {file} {
+    set channel [open $file]
+    set lines {}
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s*source\s+(constraints/\S+)\s*$} $line -> sourced]} {
+            lappend lines {*}[sdc_lines $sourced]
+        } else {
+            lappend lines $line
+        }
+    }
+    close $channel
+    return $lines
+}
+
+set lines [sdc_lines $mode_sdc]
 set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}]
 puts "model constraints: [expr {[llength $lines] - [llength $kept]}] driver lines left out"
 

@@ -12,8 +12,12 @@ set handoff $::env(HANDOFF_STAGE)
 
 set mode $::env(MODE)
 
-# The shift mode times the scan enable
-set mode_sdc [dict get {func constraints/func.sdc shift constraints/shift_se.sdc} $mode]
+# The shift mode times the scan enable. A level with constraints of its own
+# names them in its settings.
+if {![info exists mode_sdcs]} {
+    set mode_sdcs {func constraints/func.sdc shift constraints/shift_se.sdc}
+}
+set mode_sdc [dict get $mode_sdcs $mode]
 
 # -----------------------------------------------------------------------------
 # Routed block at both corners

@@ -86,3 +86,8 @@ set adopt_new_cells  1
 # the upper two SRAMs came 7.6 and 8.3 ps too early at FF on the routed block.
 set sram_clock_tap   2
 
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+set mode_sdcs {func constraints/ifec_fast_func.sdc shift constraints/ifec_fast_shift.sdc}
