@@ -29,13 +29,11 @@ RTL_LIST    := $(BUILD)/eco/src/$(FROZEN_LIST)
 endif
 
 # The database that a level hands off: ifec's metal-only ECO of its spared
-# base (the scan enable repair of its leakage recovery), ifec64's leakage
-# recovery, whose layout constraints time the scan enable from the clock tree
-# on, and the fast grade's routed base, which has no leakage recovery yet
+# base (the scan enable repair of its leakage recovery), and the leakage
+# recovery of ifec64 and of the fast grade, whose layout constraints time the
+# scan enable from the clock tree on
 ifeq ($(DESIGN),ifec)
 HANDOFF_STAGE := 16_metal_eco
-else ifeq ($(DESIGN),ifec_fast)
-HANDOFF_STAGE := 11_final
 else
 HANDOFF_STAGE := 13_leakage
 endif
@@ -54,11 +52,14 @@ endif
 
 export PLACED_STAGE
 
-# Layout constraints: a level's own file, where it has one, sources func.sdc
+# Layout constraints: a level's own file, where it has one, sources func.sdc.
+# The views also read the shift constraints, which time the scan enable.
 ifeq ($(DESIGN),ifec_fast)
 LAYOUT_SDC := constraints/ifec_fast_func.sdc constraints/ifec_fast_layout.sdc
+VIEW_SDC   := constraints/ifec_fast_shift.sdc constraints/shift_se.sdc
 else
 LAYOUT_SDC := constraints/func.sdc $(wildcard constraints/$(DESIGN)_layout.sdc)
+VIEW_SDC   := constraints/shift_se.sdc
 endif
 
 export FLOW_CONFIG
@@ -183,9 +184,9 @@ VIEW_FILES = $(addprefix $(VIEWS)/$(DESIGN),.gds .v .lef .spef .sdc _shift.sdc \
 
 STAGE_INPUTS_14_spef     = $(LAYOUT_COMMON) $(VIEW_TOOL_FILES) flow/14_spef.tcl $(BUILD)/13_leakage.odb
 STAGE_INPUTS_14_abstract = $(LAYOUT_COMMON) $(VIEW_TOOL_FILES) flow/14_abstract.tcl $(HANDOFF).odb
-STAGE_INPUTS_14_model    = $(LAYOUT_COMMON) $(VIEW_TOOL_FILES) flow/14_model.tcl constraints/shift_se.sdc \
+STAGE_INPUTS_14_model    = $(LAYOUT_COMMON) $(VIEW_TOOL_FILES) flow/14_model.tcl $(VIEW_SDC) \
                            $(HANDOFF).odb $(HANDOFF).spef
-STAGE_INPUTS_14_sdc      = $(LAYOUT_COMMON) $(VIEW_TOOL_FILES) flow/14_sdc.tcl constraints/shift_se.sdc \
+STAGE_INPUTS_14_sdc      = $(LAYOUT_COMMON) $(VIEW_TOOL_FILES) flow/14_sdc.tcl $(VIEW_SDC) \
                            $(HANDOFF).odb $(HANDOFF).spef
 
 $(foreach stage,14_spef 14_abstract 14_model 14_sdc, \

@@ -30,6 +30,7 @@ set skipped [concat $fill_cells $tap_master]
 set candidates {}
 set clock_cells 0
 set spare_cells 0
+set hold_cells 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name   [$master getName]
@@ -40,6 +41,12 @@ foreach inst [$block getInsts] {
     # a spare has no timed pin, so its slack would pass every step
     if {[is_spare $inst]} {
         incr spare_cells
+        continue
+    }
+
+    # Hold cells keep the flavour that hold repair chose for its delay
+    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+        incr hold_cells
         continue
     }
     set clocked 0
@@ -55,7 +62,7 @@ foreach inst [$block getInsts] {
     }
     lappend candidates $inst
 }
-puts "ECO candidates: [llength $candidates], clock cells kept: $clock_cells, spare cells kept: $spare_cells"
+puts "ECO candidates: [llength $candidates], clock cells kept: $clock_cells, spare cells kept: $spare_cells, hold cells kept: $hold_cells"
 
 proc twin_of {inst} {
     global db higher
