@@ -154,8 +154,48 @@ check "ifec64 leakage split" python3 scripts/leakage_split.py \
 check "ifec64 sram paths" make DESIGN=ifec64 sram-paths SRAM_DEF=$B64/13_leakage.def SRAM_SPEF=$B64/13_leakage.spef
 check "ifec64 hold buffers" make DESIGN=ifec64 hold-buffers HOLD_DEF=$B64/13_leakage.def
 
+# -----------------------------------------------------------------------------
+# ifec_fast
+# -----------------------------------------------------------------------------
+
+BF=build/ifec_fast
+OUTF=build/signoff/ifec_fast
+
+# The routed base on the patched copy, with its wrapper simulated
+check "ifec_fast signoff" signoff run signoff/ifec_fast.toml -j "$THREADS" --out "$OUTF" ${SIGNOFF_ARGS:-}
+check "ifec_fast bench top" make DESIGN=ifec_fast check-bench-top
+check "ifec_fast scan shift" make DESIGN=ifec_fast check-scan-shift SCAN_NETLIST=$BF/11_final.v
+check "ifec_fast reset rtl" make DESIGN=ifec_fast check-reset-rtl
+check "ifec_fast reset netlist" make DESIGN=ifec_fast check-reset-netlist RESET_NETLIST=$BF/11_final.v
+check "ifec_fast vt mix" make DESIGN=ifec_fast check-vt-mix VT_MIX_INPUT=$BF/11_final.v
+check "ifec_fast floorplan rules" make DESIGN=ifec_fast check-floorplan FLOORPLAN_DEF=$BF/11_final.def
+check "ifec_fast clock skew" make DESIGN=ifec_fast check-clock-skew CLOCK_DEF=$BF/11_final.def CLOCK_SPEF=$BF/10_eco.spef
+check "ifec_fast spares" make DESIGN=ifec_fast check-spares SPARES_DEF=$BF/11_final.def
+check "ifec_fast overflow" make DESIGN=ifec_fast check-overflow
+
+# The leakage-recovered database, which is the one handed off, with its own
+# configuration, and its views against ifec's
+check "ifec_fast leakage signoff" signoff run signoff/ifec_fast_leakage.toml -j "$THREADS" --out "${OUTF}_leakage" ${SIGNOFF_ARGS:-}
+check "ifec_fast leakage scan shift" make DESIGN=ifec_fast check-scan-shift SCAN_NETLIST=$BF/13_leakage.v
+check "ifec_fast leakage reset netlist" make DESIGN=ifec_fast check-reset-netlist RESET_NETLIST=$BF/13_leakage.v
+check "ifec_fast leakage vt mix" make DESIGN=ifec_fast check-vt-mix VT_MIX_INPUT=$BF/13_leakage.v
+check "ifec_fast leakage floorplan rules" make DESIGN=ifec_fast check-floorplan FLOORPLAN_DEF=$BF/13_leakage.def
+check "ifec_fast leakage clock skew" make DESIGN=ifec_fast check-clock-skew CLOCK_DEF=$BF/13_leakage.def CLOCK_SPEF=$BF/13_leakage.spef
+check "ifec_fast leakage spares" make DESIGN=ifec_fast check-spares SPARES_DEF=$BF/13_leakage.def
+check "ifec_fast hand-off lef" make DESIGN=ifec_fast check-lef HANDOFF_LEF=$BF/views/ifec_fast.lef LEF_DEF=$BF/13_leakage.def
+check "ifec_fast abstract against ifec" make DESIGN=ifec_fast check-abstract
+
+# Reports for the run record
+check "ifec_fast worst paths" make DESIGN=ifec_fast worst-paths SIGNOFF_OUT=$OUTF SCAN_ENABLE_TIMED=1
+check "ifec_fast leakage worst paths" make DESIGN=ifec_fast worst-paths SIGNOFF_OUT=${OUTF}_leakage SCAN_ENABLE_TIMED=1
+check "ifec_fast leakage split" python3 scripts/leakage_split.py \
+    $OUTF/power/instances.tsv ${OUTF}_leakage/power/instances.tsv
+check "ifec_fast sram paths" make DESIGN=ifec_fast sram-paths SRAM_DEF=$BF/13_leakage.def SRAM_SPEF=$BF/13_leakage.spef
+check "ifec_fast hold buffers" make DESIGN=ifec_fast hold-buffers HOLD_DEF=$BF/13_leakage.def
+
 echo "$passed passed, $failed failed, $open_rows open on listed rows"
-for log in signoff leakage_signoff scan_enable_signoff metal_eco_signoff ifec64_signoff ifec64_leakage_signoff; do
+for log in signoff leakage_signoff scan_enable_signoff metal_eco_signoff ifec64_signoff ifec64_leakage_signoff \
+           ifec_fast_signoff ifec_fast_leakage_signoff; do
     grep -h '^SIGNOFF' "$LOGS/$log.log" | tail -1
 done
 [ "$failed" -eq 0 ]
