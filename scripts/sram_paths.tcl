@@ -34,8 +34,8 @@ foreach lib $fast_libs {
 }
 read_def $::env(DEF)
 set ::clock_tree_built 1
-# Mode func as sign-off reads it
-read_sdc constraints/func.sdc
+# Mode func as sign-off reads it, from the level's own constraints
+read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 foreach corner $corners {
     read_spef -corner $corner $::env(SPEF)
