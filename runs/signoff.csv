@@ -55,6 +55,20 @@ ifec_fast,setup_slack_ns,0.049614
 ifec_fast,synth_cells,42465
 ifec_fast,timed_endpoints,34646
 ifec_fast,wire_length_um,533314
+ifec_fast_leakage,bench_codeword_cycles,62
+ifec_fast_leakage,bench_latency_cycles,65
+ifec_fast_leakage,cell_area_um2,7198.25
+ifec_fast_leakage,core_area_um2,27329
+ifec_fast_leakage,die_area_um2,28785.4
+ifec_fast_leakage,excepted_endpoints,0
+ifec_fast_leakage,exceptions,1
+ifec_fast_leakage,hold_slack_ns,0.013304
+ifec_fast_leakage,period_ns,1.0541
+ifec_fast_leakage,power_mw,45.5713
+ifec_fast_leakage,setup_slack_ns,0.02124
+ifec_fast_leakage,synth_cells,42465
+ifec_fast_leakage,timed_endpoints,34646
+ifec_fast_leakage,wire_length_um,533314
 ifec_leakage,bench_codeword_cycles,62
 ifec_leakage,bench_latency_cycles,65
 ifec_leakage,cell_area_um2,6913.3
