@@ -426,6 +426,15 @@ BENCH_TOP_WORK    = $(BUILD)/bench_top
 check-bench-top:
 	BENCH_TOP_WORK=$(BENCH_TOP_WORK) tools/bench_top.sh $(BENCH_TOP_DESIGN) $(RTL_LIST)
 
+# Survivors of sign-off's mutant draw against the unmutated design, port by
+# port at every clock edge, over the bench runs of the design description
+# from four start states and the level's extra runs
+MUTANT_WORK ?= $(BUILD)/mutant_compare
+
+check-mutant-survivors:
+	MUTANT_WORK=$(MUTANT_WORK) MUTANT_EXTRA_RUNS=tests/mutants/$(DESIGN)/extra_runs.txt \
+	  tools/mutant_compare.sh $(ECO_DIR)/design.json $(wildcard tests/mutants/$(DESIGN)/survivors/*.patch)
+
 # Threshold-voltage shares of a netlist
 check-vt-mix:
 	tclsh scripts/vt_mix.tcl $(VT_MIX_INPUT)
@@ -553,4 +562,4 @@ signoff: gds leakage scan-enable metal-eco views $(BUILD)/base_views/$(DESIGN).l
         leakage scan-enable views handoff check-scan-shift check-reset-rtl check-reset-netlist check-vt-mix check-spares \
         check-floorplan check-overflow check-clock-skew check-lef check-largest4 worst-paths leakage-split sram-paths hold-buffers \
         power-estimate eco-src eco-synth metal-eco check-eco-lef check-abstract check-ifec64-layout check-ifec-layout eco-drc-windows \
-        vt-classes placed-paths check-bench-top fast-pins placed-abstract
+        vt-classes placed-paths check-bench-top fast-pins placed-abstract check-mutant-survivors
