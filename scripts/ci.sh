@@ -94,6 +94,9 @@ background "function ifec_fast" \
     --out build/signoff/ci_function_ifec_fast
 check "ifec_fast bench top" make DESIGN=ifec_fast check-bench-top
 
+# The draw's three survivors against the unmutated design, port by port
+background "ifec_fast mutant survivors" make DESIGN=ifec_fast check-mutant-survivors
+
 # -----------------------------------------------------------------------------
 # Flows
 # -----------------------------------------------------------------------------
