@@ -449,3 +449,109 @@ pin must then go to the nearest leaf net of its clock, and that register is
 on no scan chain. The flavour of a spare cannot change, so an edit in the
 arrays uses their LVT spares and one elsewhere the RVT ones.
 
+
+13 Fast grade ifec_fast
+=======================
+
+``ifec_fast`` is the fast grade of the slice: ``ifec`` with release 2.1's
+function and 32 ACS units, hardened for a ``clk`` period of 1.0541 ns
+(948.7 MHz) and ``aclk`` at 2.1082 ns (section 17 of the specification). A
+lane then needs 56 slices in place of 64. The block is a drop-in for
+``ifec``: its top module has exactly the ports of ``ifec``, and its abstract
+equals the one of ``ifec`` shape by shape, cell names aside. The notes of
+sections 2 to 10 hold for it except where this section says otherwise. The
+handed-off database of release 3.0 is its stage ``13_leakage``, the
+signed-off routed layout with cells swapped to higher threshold flavours,
+no cell or wire moved. The figures of this section come from the sign-off
+of ``ifec_fast_leakage`` in run R19, unless a line names another source.
+
+13.1 Views and abstract
+-----------------------
+
+``make DESIGN=ifec_fast views`` writes the views of section 8 into
+``build/ifec_fast/views/``, named ``ifec_fast.*``, with the cell name
+``ifec_fast`` in the GDS, LEF, netlist and Liberty models, and a manifest
+with their checksums. The LEF is 189.702 x 151.740 um, as that of
+``ifec``. Its 161 pins, the ``VDD`` and ``VSS`` straps on M9, the reserved
+M7 tracks and the obstructions are those of ``ifec``'s LEF of release 2.1,
+which ``make DESIGN=ifec_fast check-abstract`` compares shape by shape, and
+``make DESIGN=ifec_fast check-lef`` checks the LEF against the routed
+layout. A fast slice can therefore take the place of an ``ifec`` slice in
+the lane's floorplan and in its lane buses over M7 without any change at
+the top.
+
+13.2 Clocks and port budgets
+----------------------------
+
+The clocks and modes are those of section 3 at the new periods. The port
+budgets are given in absolute time, the same figures as those of
+``ifec``, so the block's own share of each port path shrinks with the
+period. The budgets are given in the following table.
+
+=====  ==================================  ========  =============================  =========
+Edge   Ports                               Clock     Delay outside the block        Mode
+=====  ==================================  ========  =============================  =========
+West   ``rst_n``, ``in_*``                 ``clk``   480 ps input delay             ``func``
+East   ``out_*``                           ``clk``   540 ps output delay            ``func``
+North  ``aresetn``, ``axi_*``              ``aclk``  1.3 ns input and output delay  ``func``
+South  ``scan_*``                          both      4 ns input and output delay    ``shift``
+=====  ==================================  ========  =============================  =========
+
+The shift mode keeps the 10 ns period of ``ifec``, and ``scan_en`` is timed
+in it as section 5 says. The fast grade's timing models were written from
+``constraints/ifec_fast_func.sdc`` and ``constraints/ifec_fast_shift.sdc``,
+and the ``shift`` models carry the setup and hold arcs of ``scan_en``
+against ``clk``.
+
+13.3 Clock insertion delay
+--------------------------
+
+The block's clock insertion delay, from the clock pin to the registers and
+the SRAM clock pins, is given in the following table for the top's clock
+budget, from ``make DESIGN=ifec_fast check-clock-skew`` on ``13_leakage``
+with its extracted parasitics.
+
+=====  ======  ===========  =====  =========  =========  =========  =======
+Clock  Corner  Sinks        Count  Minimum    Mean       Maximum    Skew
+=====  ======  ===========  =====  =========  =========  =========  =======
+clk    SS      registers    6,467  236.1 ps   253.1 ps   280.5 ps   44.4 ps
+clk    FF      registers    6,467  140.3 ps   154.0 ps   170.1 ps   29.8 ps
+clk    SS      SRAMs        4      238.4 ps   241.0 ps   243.8 ps   5.4 ps
+clk    FF      SRAMs        4      137.2 ps   142.6 ps   147.0 ps   9.9 ps
+aclk   SS      registers    59     270.1 ps   270.7 ps   271.3 ps   1.3 ps
+aclk   FF      registers    59     156.7 ps   157.5 ps   158.1 ps   1.4 ps
+=====  ======  ===========  =====  =========  =========  =========  =======
+
+Sign-off counts the port budgets from mean arrivals of 234.1 ps (SS) and
+144.1 ps (FF) for ``clk`` and 253.7 ps (SS) and 148.1 ps (FF) for
+``aclk``. The SRAM clocks tap the clock net one level above the registers'
+leaf nets and arrive 7.0 to 16.8 ps before the mean register arrival at
+FF, inside their windows (section 17.10 of the specification). The two
+clock pins must meet the 20 ps skew limit of section 3 at the block pins,
+as for ``ifec``.
+
+13.4 IR drop and power
+----------------------
+
+The block's own static drop, from its M9 pins to its cells at the power of
+the sustained workload with 3 mW for each SRAM, is 1.39% of the supply
+(9.75 mV at 0.7 V) on the worse rail, of the 3% that the specification
+gives the block. The chip must allot the rest of its supply tolerance to
+its own grid, as section 7 says. The workload power at 1.0541 ns is
+45.57 mW at TT, of which the SRAMs take 22.87 mW. The leakage at TT 25 C is
+0.5686 mW a slice, 31.84 mW for the 56 slices of a lane, against
+33.81 mW for the 64 slices of an ``ifec`` lane.
+
+13.5 What rests on the typical-only SRAM view
+---------------------------------------------
+
+The SRAM macro has a typical-only timing and power view and no layout, as
+for ``ifec`` (section 9). On the fast grade its delay arcs are derated by
+the kit's own SS/TT and FF/TT ratios for SDFHx1, 1.56 late and 0.67 early
+with the 5% OCV included, in place of the 10% of ``ifec``. The following
+figures rest on that view and those derates and are estimates: the SRAM
+read and write paths at SS and FF (read setup +150.3 ps at SS, read hold
++151.4 ps at FF), the SRAM clock offset windows, the workload power and the
+IR drop that follows from it, and the SRAMs' 0.5156 mW of the leakage. The
+GDS does not contain the macro's layout, and DRC and LVS treat it as a
+black box.

@@ -1726,15 +1726,56 @@ SLVT cells leak about ten times as much as LVT cells. At TT an SLVT NAND2x1
 leaks 4,269 pW, an LVT one 426 pW and an RVT one 45.6 pW, and an SLVT
 SDFHx1 leaks 13,207 pW. A slice of the fast grade is therefore expected to
 leak more than one of ``ifec``, and a lane of 56 slices about as much as a
-lane of 64 slices of ``ifec``. The estimates are given in the following table, beside the
-figures of the spared base of ``ifec`` (run R15), and the measured figures
-of the fast grade are given in its run records.
+lane of 64 slices of ``ifec``. The estimates and the measured figures of the
+fast grade before its leakage recovery (run R18) and after it (run R19, the
+hand-off) are given in the following table, beside the figures of the
+spared base of ``ifec`` (run R15).
 
-=====================================  ==================  ==========================
-Item                                   ``ifec`` (R15)      ``ifec_fast``, estimate
-=====================================  ==================  ==========================
-Workload power a slice, TT             40.75 mW            about 46.6 mW
-Static IR drop                         1.56%               about 1.8%
-Leakage a slice, TT 25 C               0.528 mW            about 0.60 mW
-Leakage a lane, TT 25 C                33.8 mW, 64 slices  about 33.6 mW, 56 slices
-=====================================  ==================  ==========================
+============================  ============  ============  ============  ============
+Item                          ``ifec``      Fast,         Fast, R18     Fast, R19
+                              (R15)         estimate
+============================  ============  ============  ============  ============
+Workload power a slice, TT    40.75 mW      46.6 mW       46.22 mW      45.57 mW
+Static IR drop                1.56%         1.8%          1.40%         1.39%
+Leakage a slice, TT 25 C      0.528 mW      0.60 mW       0.6425 mW     0.5686 mW
+Of which the four SRAMs       0.516 mW      n/a           0.5156 mW     0.5156 mW
+Leakage a lane, TT 25 C       33.8 mW,      33.6 mW,      36.0 mW,      31.8 mW,
+                              64 slices     56 slices     56 slices     56 slices
+============================  ============  ============  ============  ============
+
+The recovery swaps cells to higher threshold flavours on the routed block
+down to 20 ps of setup slack at SS and 10 ps of hold at FF in the stage's
+own timing, and leaves the clock, hold and spare cells as they are. It
+takes the SLVT share from 21.1% to 6.3% of the cells, and the SLVT cells'
+leakage from 0.1136 to 0.0342 mW. A lane of 56 fast slices then leaks
+2.0 mW less than a lane of 64 slices of ``ifec``.
+
+17.10 SRAM clock offset windows
+-------------------------------
+
+The SRAM clocks of the fast grade tap the clock net one level above the
+registers' leaf net nearest to each SRAM, through a buffer of their own.
+Their windows come from the SRAM paths by the method of section 10, with
+the fast grade's own constraints, on the hand-off database (``13_leakage``
+with its extracted parasitics, run R19), and
+``flow/ifec_fast/sram_windows.tcl`` holds them, written by ``make
+DESIGN=ifec_fast sram-windows``. The measured figures and the windows are
+given in the following table, in ps.
+
+==========================  ======  ======  ========  =======  ========  =======  ==============
+SRAM (``u_ifec.u_store.``)  Corner  Offset  Wr setup  Wr hold  Rd setup  Rd hold  Window
+==========================  ======  ======  ========  =======  ========  =======  ==============
+``u_bank0_high.u_macro``    SS      -9.3    522.2     155.4    154.3     191.1    -54 to +145
+``u_bank0_low.u_macro``     SS      -10.3   498.9     155.3    143.1     192.6    -56 to +132
+``u_bank1_high.u_macro``    SS      -14.7   535.7     156.9    161.0     185.4    -54 to +142
+``u_bank1_low.u_macro``     SS      -13.9   518.5     151.4    147.2     207.2    -75 to +133
+``u_bank0_high.u_macro``    FF      -11.5   765.5     42.6     402.4     155.5    -21 to +31
+``u_bank0_low.u_macro``     FF      -7.0    756.6     46.6     383.3     167.6    -28 to +39
+``u_bank1_high.u_macro``    FF      -16.8   759.2     47.2     408.3     150.6    -21 to +30
+``u_bank1_low.u_macro``     FF      -10.2   757.8     46.3     386.2     172.2    -36 to +36
+==========================  ======  ======  ========  =======  ========  =======  ==============
+
+These slacks come from the project's own report with the flow's
+extraction, and differ from sign-off's by a few ps (sign-off reads the
+worst read setup at +150.3 ps). The windows of run R18 had been derived
+with the constraints of ``ifec`` and were replaced.
