@@ -39,5 +39,5 @@ R15  ifec spared base, PASS      4235b8d  +16.0  0       +13.2  0         0     
 R16  ifec metal-only ECO, PASS   4235b8d  +16.0  0       +13.2  0         0      6,913 um2
 R17  release 2.1, PASS           8bc0106  +16.0  0       +13.2  0         0      6,913 um2
 R18  ifec_fast full pass, PASS   cec2725  +49.6  0       +13.3  0         0      7,198 um2
-R19  ifec_fast leakage ECO, PASS  539ea49  +21.2  0       +13.3  0         0      7,198 um2
+R19  ifec_fast leakage, PASS     539ea49  +21.2  0       +13.3  0         0      7,198 um2
 ===  ==========================  =======  =====  ======  =====  ========  =====  ==========
