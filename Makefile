@@ -491,6 +491,39 @@ worst-paths:
 	  openroad -no_init -exit scripts/worst_paths.tcl
 	@cat $(REPORTS)/worst_paths_$(notdir $(SIGNOFF_OUT)).rst
 
+# Slew at every pin in the layout stage's timing and in sign-off's, side by
+# side for clock, scan enable and signal nets (SS, one mode). The stage's
+# view runs in the layout tool, which reads its own database; sign-off's
+# view repeats sign-off's timing script.
+SLEW_MODE ?= func
+SLEW_SDC  ?= $(if $(filter ifec_fast,$(DESIGN)),constraints/ifec_fast_func.sdc,constraints/func.sdc)
+SLEW_DB   ?= $(BUILD)/11_final.odb
+SLEW_SPEF ?= $(BUILD)/10_eco.spef
+
+slew-compare:
+	@mkdir -p $(REPORTS) $(BUILD)/logs
+	BUILD=$(BUILD) LAYOUT=$(SLEW_DB) SPEF=$(SLEW_SPEF) SDC="$(SLEW_SDC)" LABEL=stage-$(SLEW_MODE) \
+	  OUT=$(REPORTS)/slews_stage_$(SLEW_MODE).tsv $(LAYOUT_SHELL) scripts/pin_slews.tcl \
+	  > $(BUILD)/logs/slews_stage_$(SLEW_MODE).log 2>&1 \
+	  || { tail -5 $(BUILD)/logs/slews_stage_$(SLEW_MODE).log; exit 1; }
+	BUILD=$(BUILD) SIGNOFF_TIMING=$(SIGNOFF_OUT)/timing/$(SLEW_MODE)/SS LABEL=signoff-$(SLEW_MODE) \
+	  OUT=$(REPORTS)/slews_signoff_$(SLEW_MODE).tsv openroad -no_init -exit scripts/pin_slews.tcl \
+	  > $(BUILD)/logs/slews_signoff_$(SLEW_MODE).log 2>&1 \
+	  || { tail -5 $(BUILD)/logs/slews_signoff_$(SLEW_MODE).log; exit 1; }
+	python3 scripts/slew_compare.py $(REPORTS)/slews_stage_$(SLEW_MODE).tsv \
+	  $(REPORTS)/slews_signoff_$(SLEW_MODE).tsv > $(REPORTS)/slews_$(SLEW_MODE).txt \
+	  || { cat $(REPORTS)/slews_$(SLEW_MODE).txt; exit 1; }
+	@cat $(REPORTS)/slews_$(SLEW_MODE).txt
+
+# The routed ECO's count of pins over its slew and load limits, with the
+# pins named, on 10_eco with cells optionally swapped (ECO_LIMIT_SWAP holds
+# instance and master pairs)
+ECO_LIMIT_SWAP ?=
+
+eco-limit-pins:
+	BUILD=$(BUILD) DEF=$(BUILD)/10_eco.def SPEF=$(BUILD)/10_eco.spef SWAP="$(ECO_LIMIT_SWAP)" \
+	  openroad -no_init -exit scripts/eco_limit_pins.tcl
+
 # Leakage at TT 25 C of standard cells and SRAMs, before and after recovery
 # and after the scan enable repair
 leakage-split:
@@ -562,4 +595,5 @@ signoff: gds leakage scan-enable metal-eco views $(BUILD)/base_views/$(DESIGN).l
         leakage scan-enable views handoff check-scan-shift check-reset-rtl check-reset-netlist check-vt-mix check-spares \
         check-floorplan check-overflow check-clock-skew check-lef check-largest4 worst-paths leakage-split sram-paths hold-buffers \
         power-estimate eco-src eco-synth metal-eco check-eco-lef check-abstract check-ifec64-layout check-ifec-layout eco-drc-windows \
-        vt-classes placed-paths check-bench-top fast-pins placed-abstract check-mutant-survivors
+        vt-classes placed-paths check-bench-top fast-pins placed-abstract check-mutant-survivors \
+        slew-compare eco-limit-pins
