@@ -33,7 +33,9 @@ R15 and R16 give their figures.
 The plan of the fast grade ``ifec_fast`` was reviewed in the same way before
 its design work, and its five findings (S-1 to S-5) are covered as the table
 says. Run R18 gives the figures of the fast grade's placed trial and first
-full pass.
+full pass, and run R19 those of its leakage recovery, which close S-3 and
+S-5. Three findings on R18 (P-22 to P-24) are covered by the checks and
+runs that the table names.
 
 The findings are summarized in the following table. The last column names the
 testbench run, assertion, check or run record that covers each one.
@@ -137,15 +139,26 @@ S-2    Combine and other non-loop paths miss in   medium    LVT by slack outside
        RVT at the fast clock, RVT floor not                 (under 20 ps, RVT kept at 34% or       Vt counts of R18
        budgeted                                             more), no RTL change
 S-3    SRAM read path against a typical-only      medium    Kit-ratio derates of the macro (1.56   ``constraints/ifec_fast_func.sdc``,
-       view                                                 late, 0.67 early)                      SRAM path report of R18. The check
-                                                                                                   after the recovery is still open
+       view                                                 late, 0.67 early)                      sign-off of R18 and of the recovery
+                                                                                                   (R19: read setup +150.3 ps at SS
+                                                                                                   before and after)
 S-4    Testbench names ``ifec`` as module under   medium    ``designs/ifec_fast_bench.patch``,     Twelve bench runs of the fast grade's
        test, so the wrapper is never simulated              ``IFEC_DUT`` = ``ifec_fast``,          sign-off (R18), ``make
                                                             ``+period_ns=1.0541`` on every run     check-bench-top`` (wrapper's name in
                                                                                                    the simulator's log)
-S-5    Leakage saving of the fast lane does not   medium    Claim removed, lane leakage at both    Leakage at TT 25 C of R18 before the
-       hold                                                 grades from measured figures           recovery. After the recovery it is
-                                                                                                   still open
+S-5    Leakage saving of the fast lane does not   medium    Claim removed, lane leakage at both    Leakage at TT 25 C of R18 and R19:
+       hold                                                 grades from measured figures           31.84 mW for 56 fast slices against
+                                                                                                   33.81 mW for 64 of ``ifec``
+P-22   Three survivors of the fast grade's        medium    Each compared with the unmutated       ``make DESIGN=ifec_fast
+       mutant draw never compared with the                  design port by port at every clock     check-mutant-survivors`` (168 runs
+       unmutated design                                     edge; no port differs, argument from   each, fails on caught mutant 0);
+                                                            the RTL in each mutant's patch         R19 in the README's open items
+P-23   Slews in the stage against sign-off        medium    Cause found: under func the stage      ``make slew-compare`` on the fast
+       differ on a scan enable branch                       gives the held scan enable tree no     grade's hand-off, both modes (R19);
+                                                            slew; ECO round 2's pins named         ``make eco-limit-pins``; ifec's
+                                                                                                   tree listed in the README
+P-24   Comments of the fast grade's settings      low       Each comment states the value that is  ``flow/ifec_fast/config.tcl``; the
+       disagree with the values set                         set and why; trials stay in R18        stages rebuilt byte-identical (R19)
 =====  =========================================  ========  =====================================  ======================================
 
 2 Findings
@@ -718,10 +731,16 @@ about 78 ps while sign-off passes.
 
 The constraints of the fast grade derate the macro's delay arcs by the
 kit's own ratios for SDFHx1, 1.56 late and 0.67 early with the 5% OCV
-included (section 17.6 of the specification). The derates in
-``constraints/ifec_fast_func.sdc`` and the SRAM path report of run R18
-cover the routed block before the recovery. The check of the read paths
-after the leakage recovery is still open.
+included (section 17.6 of the specification). With these derates sign-off
+reads the worst read path at +150.3 ps of setup at SS and +151.4 ps of hold
+at FF, before the leakage recovery (R18) and after it (R19), since the
+swaps left the read paths as they were.
+
+The project's SRAM path report, from which the SRAM clock offset windows
+are derived, read the constraints of ``ifec`` on every level until R19, so
+the fast grade's windows of R18 were derived from the wrong period and
+derates. It now reads the level's own, and the windows were derived again
+from the recovered block (R19, section 5).
 
 2.40 S-4 Module under test of the testbench
 -------------------------------------------
@@ -755,9 +774,94 @@ little slack. A slice is then expected near 0.60 mW at TT 25 C against
 for 64 slices of ``ifec``, so the saving does not hold.
 
 The claim is removed, and section 17.9 of the specification gives the
-lane's leakage at both grades as estimates, with the measured figures in
-the run records. The leakage at TT 25 C of run R18 before the recovery
-covers it. The figure after the recovery is still open.
+lane's leakage at both grades beside its estimates. At TT 25 C a fast slice
+leaks 0.6425 mW before the recovery (R18) and 0.5686 mW after it (R19), of
+which the four SRAMs take 0.5156 mW. A lane of 56 fast slices then leaks
+31.84 mW, against 33.81 mW for 64 handed-off slices of ``ifec`` (R16), and
+the fast lane saves 2.0 mW, not the leakage of 128 SRAMs.
+
+2.42 P-22 Survivors of the fast grade
+-------------------------------------
+
+Mutants 24 (a valid flag of forward unit 17 stuck at 1), 98 (the control's
+write request for boundaries 1 and 2) and 105 (the combine's held half-merge
+loading every cycle) survive the fast grade's bench, and R18 did not compare
+them with the unmutated design.
+
+``make DESIGN=ifec_fast check-mutant-survivors`` runs the unmutated design
+and each mutant, applied as a patch in ``tests/mutants/ifec_fast/survivors``,
+through the same 168 runs and compares every output port at both edges of
+``clk``. The runs are the twelve bench runs from four start states (zeros,
+ones and two random fills) and 60 more seeds of the ``noise``, ``contract``
+and ``stress`` tests, each from an unknown start and from a random fill. No
+port differs in any run for any of the three. The check fails on caught
+mutant 0, which differs in every run.
+
+Each patch gives the argument from the RTL. Mutant 24 acts only where the
+unit's state is valid and its partner is not, which no section reaches,
+because each start makes state 0 alone valid and the valid set grows by the
+parity columns. Mutant 98 writes boundaries 1 and 2 into words 1 and 2 of
+the codeword's own bank, and reads address only words 3 to 29. Mutant 105
+loads ``held`` every cycle, but a high half always follows its low half by
+one cycle, so the cycle marked valid holds the low half's maxima in both
+designs. No equivalence proof was run, because the mutants change register
+values in unreachable states, which a register-matched proof reports as a
+difference.
+
+Three seeds of the ``stress`` test (144, 147 and 151) end with fewer output
+pairs than the test's own minimum on the unmutated fast grade (249 and 308
+of 336), so the comparison took seeds 161 to 163 in their place. No pair
+that was checked was wrong. The locked bench runs other seeds and passes,
+and those three were not tried on ``ifec``.
+
+2.43 P-23 Slews in the stage against sign-off
+---------------------------------------------
+
+R15 records a scan enable branch of ``ifec`` at 328 ps of slew in sign-off
+against 34 ps in the stage, and R18's last ECO round ends with 2 pins over a
+slew or load limit without naming them.
+
+``make slew-compare`` writes the slew of every pin in the stage's timing
+and in sign-off's, at SS in one mode, and lists the ten worst nets of each
+class (clock, scan enable, signal) side by side. On the fast grade's hand-off
+the clock slews agree within 2 ps, and the signal slews within 11 ps, worst
+266.3 ps in the stage and 260.4 ps in sign-off, under the 300 ps of the
+ECO's own limit. The scan enable tree agrees within 7 ps (254.9 against
+254.7 ps) where the stage times ``scan_en`` as the shift constraints do.
+Under the func constraints, which hold ``scan_en`` at 0, the stage gives the
+held tree almost no slew (8.3 ps at that pin), while sign-off times the held
+tree in full in both modes. That is the cause of R15's gap: on ``ifec``'s
+current build the branch's pin reads 35.6 ps in the stage under func and
+329.6 ps under the shift constraints, and 317.0 ps in sign-off. The two
+extractions differ on that net by 12.6 ps only, the stage being the higher.
+
+``ifec`` sets no layout constraints of its own, so its stages from the
+clock tree on time the scan enable tree under func, and its 300 ps ECO limit
+never reaches it. Sign-off passes that branch at 317.0 ps against its
+320 ps limit, and the scan enable stage reports 15 pins over 320 ps in its
+own extraction. The layout of ``ifec`` is frozen at release 2.1, so this
+stays listed in the README. The fast grade and ``ifec64`` time ``scan_en``
+into every SE pin from the clock tree on.
+
+The log of the fast grade's ECO round 2 does not name its two pins, and the
+round overwrote the database that it counted on. ``make eco-limit-pins``
+repeats the count with the stage's commands, and with the one cell that
+round 2 resized set back to a delay cell it names ``rebuffer881/Y`` (371.5
+ps) and ``hold16735/A`` (372.2 ps) on write data bit 191 to the upper SRAMs.
+Both were over the ECO's 300 ps and over the library's 320 ps in that
+reconstruction, and the round sized ``rebuffer881`` back to BUFx2. The
+reconstruction is an inference from the cells that changed, not the round's
+own report. The final database has no pin over either limit.
+
+2.44 P-24 Comments of the fast grade's settings
+-----------------------------------------------
+
+The comment above ``array_density 0.55`` in ``flow/ifec_fast/config.tcl``
+began with 53%, and the one above ``sram_clock_tap 2`` said "one level
+above" against "two for ifec", whose value is 3. Each comment now gives the
+value that is set and the reason, and the densities tried stay in R18. The
+fast grade's stages rebuilt from the floorplan gave byte-identical DEFs and
+netlist (R19).
 
 3 Checked and sound
 ===================

@@ -189,7 +189,32 @@ and the late sides at SS are up to 12 ps narrower (bank0_low 132 ps, was
 check-clock-skew``). ``ifec`` and ``ifec64`` set ``sdc_file`` to
 ``func.sdc``, so their reports are unchanged.
 
-6 Checks
+6 Slews in the stage and in sign-off
+====================================
+
+``make DESIGN=ifec_fast slew-compare`` ran on ``13_leakage`` with its
+extracted parasitics against the sign-off run of this build, at SS in both
+modes. The worst pin of each class is given in the following table, in ps
+(c marks a pin that the mode holds constant).
+
+===================  ==============================  ==========  ==========  ==========
+Class                Worst pin                       Stage,      Stage,      Sign-off,
+                                                     func        shift       func/shift
+===================  ==============================  ==========  ==========  ==========
+Clock                ``clkbuf_3_4_0_clk/A``          48.9        48.9        49.8
+Scan enable          ``rebuffer172/A``               8.3 c       254.9       254.7
+Signal               ``u_ifec.u_combine.``           266.3       266.3       260.4
+                     ``rebased[168]$_DFF_P_/SI``
+===================  ==============================  ==========  ==========  ==========
+
+Over the ten worst nets of each class the clock slews of the two views
+agree within 2 ps and the signal slews within 11 ps. The scan enable tree
+agrees within 7 ps under the shift constraints, while under func the stage
+gives the held tree almost no slew and sign-off times it in full. Every pin
+is under the ECO's 300 ps. Design review P-23 gives the cause of R15's gap
+that this shows, and the two pins of R18's ECO round 2.
+
+7 Checks
 ========
 
 The project's own checks of ``scripts/signoff.sh`` for the fast grade were
@@ -201,7 +226,7 @@ hand-off LEF against ``13_leakage.def`` and the abstract against ``ifec``'s
 (``compare_abstract: PASS, 161 pins and 1178 shapes equal``). The release
 run R20 repeats them from a clean checkout.
 
-7 Not done
+8 Not done
 ==========
 
 The setup floor of 20 ps was not lowered, since the aim was met with it.
