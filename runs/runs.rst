@@ -16,7 +16,8 @@ R15 and R16 give ``ifec``'s spared base and its metal-only ECO, the
 hand-off of release 2.1, and R17 signs off both levels from a fresh
 checkout of release 2.1. R18 gives the placed trials and the first full
 pass of the fast grade ``ifec_fast`` at 1.0541 ns, before its leakage
-recovery, and R19 its leakage recovery, the fast grade's hand-off.
+recovery, and R19 its leakage recovery, the fast grade's hand-off. R20
+signs off the three levels from a fresh checkout of release 3.0.
 
 ===  ==========================  =======  =====  ======  =====  ========  =====  ==========
 Run  Stage reached               Commit   WNS    TNS     Hold   Overflow  DRC    Cell area
@@ -40,4 +41,5 @@ R16  ifec metal-only ECO, PASS   4235b8d  +16.0  0       +13.2  0         0     
 R17  release 2.1, PASS           8bc0106  +16.0  0       +13.2  0         0      6,913 um2
 R18  ifec_fast full pass, PASS   cec2725  +49.6  0       +13.3  0         0      7,198 um2
 R19  ifec_fast leakage, PASS     539ea49  +21.2  0       +13.3  0         0      7,198 um2
+R20  release 3.0, PASS           d3209c3  +21.2  0       +13.3  0         0      7,198 um2
 ===  ==========================  =======  =====  ======  =====  ========  =====  ==========
