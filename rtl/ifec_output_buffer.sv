@@ -185,19 +185,46 @@ module ifec_output_buffer (
   assign differing     = sending ? {1'b0, sent[12] ^ sent[5]} + {1'b0, sent[13] ^ sent[11]} : 2'd0;
   assign corrected_sum = {1'b0, corrected} + {31'd0, differing};
 
-  always_ff @(posedge clk) begin
+  // The pin drops the pair loaded at the first edge of a core reset, before
+  // the registered copy stops the send, so that pair is not counted either.
+  // The pin stops the counters' clocks instead of entering their adders,
+  // because it arrives late in the cycle.
+  logic codewords_clk;
+  logic corrected_clk;
+
+  ifec_clock_gate u_codewords_gate (
+    .clk       (clk),
+    .enable    (rst_n | codewords_clear | ~reset_copy),
+    .scan_en   (scan_en),
+    .gated_clk (codewords_clk)
+  );
+
+  ifec_clock_gate u_corrected_gate (
+    .clk       (clk),
+    .enable    (rst_n | corrected_clear | ~reset_copy),
+    .scan_en   (scan_en),
+    .gated_clk (corrected_clk)
+  );
+
+  always_ff @(posedge codewords_clk) begin
     if (!reset_copy) begin
       codewords <= 32'd0;
-      corrected <= 32'd0;
+    end else if (codewords_clear) begin
+      codewords <= {31'd0, codeword_sent & rst_n};
     end else begin
-      codewords <= codewords_clear ? {31'd0, codeword_sent} : codewords + {31'd0, codeword_sent};
-      if (corrected_clear) begin
-        corrected <= {30'd0, differing};
-      end else if (corrected_sum[32]) begin
-        corrected <= '1;
-      end else begin
-        corrected <= corrected_sum[31:0];
-      end
+      codewords <= codewords + {31'd0, codeword_sent};
+    end
+  end
+
+  always_ff @(posedge corrected_clk) begin
+    if (!reset_copy) begin
+      corrected <= 32'd0;
+    end else if (corrected_clear) begin
+      corrected <= {30'd0, differing & {2{rst_n}}};
+    end else if (corrected_sum[32]) begin
+      corrected <= '1;
+    end else begin
+      corrected <= corrected_sum[31:0];
     end
   end
 
