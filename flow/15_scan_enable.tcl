@@ -5,8 +5,9 @@
 # In the shift mode of release 1.1 the scan enable is an input on the shift
 # clocks with the mode's port budget, so its hold into every SE pin is timed.
 # This stage reports the SE pins of 13_leakage under those constraints and,
-# where hold misses at either corner, puts one delay cell where the scan
-# enable tree starts: between the port and the loads of the port net.
+# where hold is below se_hold_margin at either corner, puts one delay cell
+# where the scan enable tree starts, between the port and the loads of the
+# port net.
 
 source flow/common.tcl
 
@@ -98,7 +99,7 @@ set port_net [$port getNet]
 
 set repair 0
 dict for {corner needed} $need {
-    if {$needed > $se_hold_margin} {
+    if {$needed > 0} {
         set repair 1
     }
 }
@@ -307,7 +308,7 @@ if {$repair} {
         error "the router left $markers violations"
     }
 } else {
-    puts "scan_en: no hold miss at either corner, the database is 13_leakage unchanged"
+    puts "scan_en: hold margin met at both corners, the database is 13_leakage unchanged"
 }
 
 # -----------------------------------------------------------------------------
@@ -328,9 +329,14 @@ se_report after
 report_corner_timing 15_scan_enable
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# Below the margin the stage still hands on its database, since sign-off
+# judges hold, but the shortfall is printed for the run record
 foreach corner $corners {
     set slack [se_worst $corner min]
     if {$slack < 0} {
         error [format "scan_en hold still misses by %.1f ps at %s" [expr {-$slack}] $corner]
+    }
+    if {$slack < $se_hold_margin} {
+        puts [format "scan_en hold margin missed at %s: %.1f ps against %.1f ps" $corner $slack $se_hold_margin]
     }
 }
