@@ -381,13 +381,13 @@ check-largest4:
 	cc -O2 -o $(BUILD)/largest4 tests/largest4/largest4_exhaustive.c
 	$(BUILD)/largest4
 
-# ifec64's layout against the checksums of release 2.0's
+# ifec64's layout against its recorded checksums
 check-ifec64-layout:
-	grep -v '^#' tests/cases/ifec64_release_2_0.sha256 | sha256sum --check --strict
+	grep -v '^#' tests/cases/ifec64_layout.sha256 | sha256sum --check --strict
 
-# ifec's spared base and metal-only ECO against the checksums of release 2.1's
+# ifec's spared base and metal-only ECO against their recorded checksums
 check-ifec-layout:
-	grep -v '^#' tests/cases/ifec_release_2_1.sha256 | sha256sum --check --strict
+	grep -v '^#' tests/cases/ifec_layout.sha256 | sha256sum --check --strict
 
 # Cells of a database by region, ACS loop class and flavour, as the Vt plan
 # by stage sees them, the spares in a row of their own

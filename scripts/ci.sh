@@ -119,11 +119,11 @@ check "ifec_fast floorplan and scan rules" \
     make DESIGN=ifec_fast check-floorplan FLOORPLAN_DEF=build/ifec_fast/6_spares.def
 check "ifec_fast overflow" make DESIGN=ifec_fast check-overflow
 
-# ifec's release 2.1 layout rebuilt to its metal-only ECO, held to its
-# checksums, and its abstract the reference of the fast grade's
+# ifec's layout rebuilt to its metal-only ECO, held to its checksums, and
+# its abstract the reference of the fast grade's
 check "ifec synthesis" make THREADS=$THREADS synth
-check "ifec release 2.1 rebuild" make THREADS=$THREADS metal-eco
-check "ifec release 2.1 layout" make check-ifec-layout
+check "ifec rebuild" make THREADS=$THREADS metal-eco
+check "ifec layout" make check-ifec-layout
 check "ifec abstract" make THREADS=$THREADS build/ifec/views/ifec.lef
 check "ifec_fast placed abstract" make DESIGN=ifec_fast THREADS=$THREADS placed-abstract
 check "ifec_fast abstract against ifec" \

@@ -57,6 +57,9 @@ check() {
     grep -h -e '^FIGURE' -e 'SIGNOFF' -e '% of' -e 'skew' -e 'passed,' "$log" | tail -6 | sed 's/^/      /'
 }
 
+# The recorded layout of the spared base and the ECO, rebuilt byte for byte
+check "ifec layout" make check-ifec-layout
+
 # The spared base's routed database, with the spares as placed
 check "signoff" signoff run signoff/ifec.toml -j "$THREADS" --out "$OUT" ${SIGNOFF_ARGS:-}
 check "spares placed" make check-spares SPARES_DEF=$BUILD/6_spares.def
@@ -122,8 +125,8 @@ check "sram paths" make sram-paths SRAM_DEF=$BUILD/16_metal_eco.def SRAM_SPEF=$B
 B64=build/ifec64
 OUT64=build/signoff/ifec64
 
-# Release 2.0's layout, rebuilt byte for byte
-check "ifec64 release 2.0 layout" make check-ifec64-layout
+# The recorded layout, rebuilt byte for byte
+check "ifec64 layout" make check-ifec64-layout
 
 # The signed-off routed database
 check "ifec64 signoff" signoff run signoff/ifec64.toml -j "$THREADS" --out "$OUT64" ${SIGNOFF_ARGS:-}
