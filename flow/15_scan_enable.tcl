@@ -11,8 +11,11 @@
 
 source flow/common.tcl
 
-# Kept here rather than in config.tcl, whose checksum every earlier stage reads
+# Kept here rather than in config.tcl, whose checksum every earlier stage reads.
+# The shift constraints also take the place of the level's layout constraints
+# for the stages from the clock tree on.
 set sdc_file       constraints/shift_se.sdc
+set tree_sdc_file  $sdc_file
 # Sign-off read the scan enable's hold at FF 6.6 ps below this stage's figure
 # on the release 1.1 layout (7.6 against 14.2 ps), so the stage aims at 20 ps
 set se_hold_margin 20.0

@@ -8,6 +8,9 @@ set platform      $::env(FLOW_HOME)/platforms/asap7
 set netlist       $build/1_synth.v
 set sdc_file      constraints/func.sdc
 
+# The stages from the clock tree on time the scan enable tree too
+set tree_sdc_file constraints/ifec_layout.sdc
+
 # -----------------------------------------------------------------------------
 # Kit views
 # -----------------------------------------------------------------------------
