@@ -581,12 +581,12 @@ power-estimate: $(BUILD)/$(POWER_STAGE).odb $(BUILD)/power/$(POWER_STAGE).saif
 ci:
 	scripts/ci.sh
 
-# Rebuilds ifec's spared base to GDS, its leakage recovery and its scan
-# enable repair, the metal-only ECO and its hand-off views, then ifec64 and
-# the fast grade to GDS, their global route at placement, their leakage
-# recovery and views, and signs off the eight databases and runs the own
-# checks on each
-signoff: gds leakage scan-enable metal-eco views $(BUILD)/base_views/$(DESIGN).lef
+# Rebuilds ifec's spared base to GDS and its global route at placement,
+# its leakage recovery and its scan enable repair, the metal-only ECO and
+# its hand-off views, then ifec64 and the fast grade to GDS, their global
+# route at placement, their leakage recovery and views, and signs off the
+# eight databases and runs the own checks on each
+signoff: gds groute leakage scan-enable metal-eco views $(BUILD)/base_views/$(DESIGN).lef
 	$(MAKE) DESIGN=ifec64 gds groute views
 	$(MAKE) DESIGN=ifec_fast eco-src gds groute views
 	scripts/signoff.sh
