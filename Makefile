@@ -409,13 +409,16 @@ placed-paths:
 	  || { tail -20 $(BUILD)/logs/placed_paths_$(PLACED_PATHS_STAGE).log; exit 1; }
 	@cat $(BUILD)/reports/$(PLACED_PATHS_STAGE).paths.rpt
 
-# Pin places of the fast grade, generated from ifec's hand-off abstract
-FAST_PINS_SOURCE ?= build/ifec/views/ifec.lef
+# Pin places of a level, generated from the abstract of the release whose
+# places a new layout keeps (ifec's file serves the fast grade too)
+PINS_SOURCE  ?= $(VIEWS)/$(DESIGN).lef
+PINS_RELEASE ?= the hand-off
+PINS_FILE    := $(if $(filter ifec,$(DESIGN)),flow/pins.tcl,flow/$(DESIGN)/pins.tcl)
 
-fast-pins:
-	python3 scripts/abstract_pins.py $(FAST_PINS_SOURCE) \
-	  --source "ifec.lef of release 2.1 (SHA-256 $$(sha256sum $(FAST_PINS_SOURCE) | cut -c1-16)...)" \
-	  > flow/ifec_fast/pins.tcl
+pins:
+	python3 scripts/abstract_pins.py $(PINS_SOURCE) \
+	  --source "$(notdir $(PINS_SOURCE)) of $(PINS_RELEASE) (SHA-256 $$(sha256sum $(PINS_SOURCE) | cut -c1-16)...)" \
+	  > $(PINS_FILE)
 
 # The fast grade's bench simulates its wrapper: one run of the bench on the
 # level's patched copy, with the defines of its design description and a
@@ -595,5 +598,5 @@ signoff: gds groute leakage scan-enable metal-eco views $(BUILD)/base_views/$(DE
         leakage scan-enable views handoff check-scan-shift check-reset-rtl check-reset-netlist check-vt-mix check-spares \
         check-floorplan check-overflow check-clock-skew check-lef check-largest4 worst-paths leakage-split sram-paths hold-buffers \
         power-estimate eco-src eco-synth metal-eco check-eco-lef check-abstract check-ifec64-layout check-ifec-layout eco-drc-windows \
-        vt-classes placed-paths check-bench-top fast-pins placed-abstract check-mutant-survivors \
+        vt-classes placed-paths check-bench-top pins placed-abstract check-mutant-survivors \
         slew-compare eco-limit-pins

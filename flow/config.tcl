@@ -80,6 +80,10 @@ set strip_width     6.0
 # Pins
 # -----------------------------------------------------------------------------
 
+# Pins at the places of release 2.1's abstract, which chip integration holds.
+# A netlist-driven placement moves them along their edges when the netlist
+# changes.
+set pin_placement   flow/pins.tcl
 set pin_layer_hor   M4
 set pin_layer_ver   M5
 set pins_west       {clk rst_n in_*}

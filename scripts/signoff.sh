@@ -69,7 +69,7 @@ check "reset netlist" make check-reset-netlist RESET_NETLIST=$BUILD/11_final.v
 check "vt mix" make check-vt-mix VT_MIX_INPUT=$BUILD/11_final.v
 check "floorplan rules" make check-floorplan FLOORPLAN_DEF=$BUILD/11_final.def
 check "clock skew" make check-clock-skew CLOCK_DEF=$BUILD/11_final.def CLOCK_SPEF=$BUILD/10_eco.spef
-listed ifec_overflow "overflow" make check-overflow
+check "overflow" make check-overflow
 
 # The leakage-recovered database of release 1.0, with its own configuration
 check "leakage signoff" signoff run signoff/ifec_leakage.toml -j "$THREADS" --out "${OUT}_leakage" ${SIGNOFF_ARGS:-}

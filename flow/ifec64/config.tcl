@@ -23,6 +23,11 @@ set tree_sdc_file   constraints/ifec64_layout.sdc
 set die_width       222.426
 set die_height      177.930
 
+# Pins placed by the netlist within each edge's span, not at ifec's places.
+# With the places of release 2.0's abstract the counter change's layout
+# missed setup at SS by 11.7 ps on the combine's stage 3 (run R21).
+unset pin_placement
+
 # Region members carry the prefix of the ifec instance
 set region_input    {u_ifec.u_input*}
 set region_forward  {u_ifec.u_forward.*}

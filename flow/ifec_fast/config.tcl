@@ -20,9 +20,6 @@ set tree_sdc_file   constraints/ifec_fast_layout.sdc
 # (flow/config.tcl), whose place the fast grade takes in the slice array.
 # Region members carry the prefix of the ifec instance.
 
-# Pins at the places of ifec's hand-off abstract, which a netlist-driven pin
-# placement would not keep
-set pin_placement   flow/ifec_fast/pins.tcl
 set region_input    {u_ifec.u_input* u_ifec.u_branch* u_ifec.u_control*}
 set region_forward  {u_ifec.u_forward.*}
 set region_backward {u_ifec.u_backward.*}
