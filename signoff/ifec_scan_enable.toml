@@ -34,13 +34,16 @@ model = ["rtl/model/fakeram7_64x256.sv"]
 # Frozen layout
 # -----------------------------------------------------------------------------
 
-# The repair adds one delay cell between the scan_en port and the loads of
-# its net, on sites that three fill cells held, and routes those two nets
+# The repair adds at most one delay cell between the scan_en port and the
+# loads of its net, on sites that fill cells held, and routes those two nets
 # again. No other cell moves or changes, and the wires and vias from V5 up
 # stay as they were. The netlist and the cells of each place (base_layers)
-# change by that cell, so neither is kept.
+# change by that cell, so neither is kept. Where the hold margin is met
+# already the stage leaves 13_leakage as it is, which sign-off cannot take as
+# its own start, so the start is the routed block before the leakage swaps,
+# which change no place and no wire.
 [frozen]
-start  = "$build/13_leakage.def"
+start  = "$build/11_final.def"
 keep   = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
 
