@@ -429,6 +429,21 @@ BENCH_TOP_WORK    = $(BUILD)/bench_top
 check-bench-top:
 	BENCH_TOP_WORK=$(BENCH_TOP_WORK) tools/bench_top.sh $(BENCH_TOP_DESIGN) $(RTL_LIST)
 
+# The bench's core_reset run with the counter test of eco/ patched into a
+# copy of the frozen bench, on a level's frozen RTL. The patched copies of
+# ifec's ECO and of the fast grade hold that test, and their sign-off runs it.
+CORE_RESET_RTL ?= $(FROZEN_LIST)
+ifeq ($(DESIGN),ifec)
+CORE_RESET_DESIGN ?= design.json
+else
+CORE_RESET_DESIGN ?= designs/$(DESIGN).json
+endif
+
+check-core-reset:
+	@if [ "$(DESIGN)" = ifec_fast ]; then \
+	  echo "check_core_reset: FAIL, the fast grade runs the test from its patched copy in sign-off"; exit 2; fi
+	CORE_RESET_WORK=$(BUILD)/core_reset tools/core_reset.sh $(CORE_RESET_DESIGN) $(CORE_RESET_RTL)
+
 # Survivors of sign-off's mutant draw against the unmutated design, port by
 # port at every clock edge, over the bench runs of the design description
 # from four start states and the level's extra runs
@@ -598,5 +613,5 @@ signoff: gds groute leakage scan-enable metal-eco views $(BUILD)/base_views/$(DE
         leakage scan-enable views handoff check-scan-shift check-reset-rtl check-reset-netlist check-vt-mix check-spares \
         check-floorplan check-overflow check-clock-skew check-lef check-largest4 worst-paths leakage-split sram-paths hold-buffers \
         power-estimate eco-src eco-synth metal-eco check-eco-lef check-abstract check-ifec64-layout check-ifec-layout eco-drc-windows \
-        vt-classes placed-paths check-bench-top pins placed-abstract check-mutant-survivors \
+        vt-classes placed-paths check-bench-top check-core-reset pins placed-abstract check-mutant-survivors \
         slew-compare eco-limit-pins

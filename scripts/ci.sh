@@ -94,6 +94,11 @@ background "function ifec_fast" \
     --out build/signoff/ci_function_ifec_fast
 check "ifec_fast bench top" make DESIGN=ifec_fast check-bench-top
 
+# The counter test of the core reset, patched into a copy of the frozen
+# bench, on the frozen RTL at 32 and 64 units
+check "core reset counter test ifec" make check-core-reset
+check "core reset counter test ifec64" make DESIGN=ifec64 check-core-reset
+
 # The draw's three survivors against the unmutated design, port by port
 background "ifec_fast mutant survivors" make DESIGN=ifec_fast check-mutant-survivors
 

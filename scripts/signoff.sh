@@ -65,6 +65,7 @@ check "signoff" signoff run signoff/ifec.toml -j "$THREADS" --out "$OUT" ${SIGNO
 check "spares placed" make check-spares SPARES_DEF=$BUILD/6_spares.def
 check "scan shift" make check-scan-shift SCAN_NETLIST=$BUILD/11_final.v
 check "reset rtl" make check-reset-rtl
+check "core reset counter test" make check-core-reset
 check "reset netlist" make check-reset-netlist RESET_NETLIST=$BUILD/11_final.v
 check "vt mix" make check-vt-mix VT_MIX_INPUT=$BUILD/11_final.v
 check "floorplan rules" make check-floorplan FLOORPLAN_DEF=$BUILD/11_final.def
@@ -133,6 +134,7 @@ check "ifec64 layout" make check-ifec64-layout
 check "ifec64 signoff" signoff run signoff/ifec64.toml -j "$THREADS" --out "$OUT64" ${SIGNOFF_ARGS:-}
 check "ifec64 scan shift" make DESIGN=ifec64 check-scan-shift SCAN_NETLIST=$B64/11_final.v
 check "ifec64 reset rtl" make DESIGN=ifec64 check-reset-rtl
+check "ifec64 core reset counter test" make DESIGN=ifec64 check-core-reset
 check "ifec64 reset netlist" make DESIGN=ifec64 check-reset-netlist RESET_NETLIST=$B64/11_final.v
 check "ifec64 vt mix" make DESIGN=ifec64 check-vt-mix VT_MIX_INPUT=$B64/11_final.v
 check "ifec64 floorplan rules" make DESIGN=ifec64 check-floorplan FLOORPLAN_DEF=$B64/11_final.def
