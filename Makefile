@@ -444,6 +444,33 @@ check-core-reset:
 	  echo "check_core_reset: FAIL, the fast grade runs the test from its patched copy in sign-off"; exit 2; fi
 	CORE_RESET_WORK=$(BUILD)/core_reset tools/core_reset.sh $(CORE_RESET_DESIGN) $(CORE_RESET_RTL)
 
+# Mutants of the frozen RTL that the frozen bench lets pass in sign-off's
+# draw and that the counter test must catch: each patch under
+# tests/mutants/DESIGN/core_reset is applied to a copy of the RTL, and
+# check-core-reset must fail on it with a failure of the bench
+CORE_RESET_MUTANTS = $(sort $(wildcard tests/mutants/$(DESIGN)/core_reset/*.patch))
+
+check-core-reset-mutants:
+	@test -n "$(CORE_RESET_MUTANTS)" \
+	  || { echo "check_core_reset_mutants: FAIL, no patch under tests/mutants/$(DESIGN)/core_reset"; exit 2; }
+	@failed=0; \
+	for patch in $(CORE_RESET_MUTANTS); do \
+	  copy=$(BUILD)/core_reset_mutants/$$(basename $$patch .patch); \
+	  rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/; \
+	  if ! patch -p1 -s --no-backup-if-mismatch -d $$copy < $$patch; then \
+	    echo "FAIL  $$patch does not apply"; failed=1; continue; fi; \
+	  sed "s|^rtl/|$$copy/rtl/|" $(FROZEN_LIST) > $$copy/files.f; \
+	  if $(MAKE) --no-print-directory check-core-reset DESIGN=$(DESIGN) CORE_RESET_RTL=$$copy/files.f \
+	       > $$copy/check.log 2>&1; then \
+	    echo "FAIL  $$patch survives the counter test"; failed=1; \
+	  elif grep -q '^BENCH FAIL' $$copy/check.log; then \
+	    echo "PASS  $$patch caught: $$(grep -m1 '^BENCH FAIL' $$copy/check.log)"; \
+	  else \
+	    echo "FAIL  $$patch: the counter test did not run, see $$copy/check.log"; failed=1; fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "check_core_reset_mutants: PASS, the counter test catches every mutant"; \
+	else echo "check_core_reset_mutants: FAIL"; exit 1; fi
+
 # Survivors of sign-off's mutant draw against the unmutated design, port by
 # port at every clock edge, over the bench runs of the design description
 # from four start states and the level's extra runs
@@ -613,5 +640,5 @@ signoff: gds groute leakage scan-enable metal-eco views $(BUILD)/base_views/$(DE
         leakage scan-enable views handoff check-scan-shift check-reset-rtl check-reset-netlist check-vt-mix check-spares \
         check-floorplan check-overflow check-clock-skew check-lef check-largest4 worst-paths leakage-split sram-paths hold-buffers \
         power-estimate eco-src eco-synth metal-eco check-eco-lef check-abstract check-ifec64-layout check-ifec-layout eco-drc-windows \
-        vt-classes placed-paths check-bench-top check-core-reset pins placed-abstract check-mutant-survivors \
+        vt-classes placed-paths check-bench-top check-core-reset check-core-reset-mutants pins placed-abstract check-mutant-survivors \
         slew-compare eco-limit-pins

@@ -98,6 +98,7 @@ check "ifec_fast bench top" make DESIGN=ifec_fast check-bench-top
 # bench, on the frozen RTL at 32 and 64 units
 check "core reset counter test ifec" make check-core-reset
 check "core reset counter test ifec64" make DESIGN=ifec64 check-core-reset
+check "core reset mutants ifec" make check-core-reset-mutants
 
 # The draw's three survivors against the unmutated design, port by port
 background "ifec_fast mutant survivors" make DESIGN=ifec_fast check-mutant-survivors

@@ -66,6 +66,7 @@ check "spares placed" make check-spares SPARES_DEF=$BUILD/6_spares.def
 check "scan shift" make check-scan-shift SCAN_NETLIST=$BUILD/11_final.v
 check "reset rtl" make check-reset-rtl
 check "core reset counter test" make check-core-reset
+check "core reset mutants" make check-core-reset-mutants
 check "reset netlist" make check-reset-netlist RESET_NETLIST=$BUILD/11_final.v
 check "vt mix" make check-vt-mix VT_MIX_INPUT=$BUILD/11_final.v
 check "floorplan rules" make check-floorplan FLOORPLAN_DEF=$BUILD/11_final.def
