@@ -17,7 +17,10 @@ hand-off of release 2.1, and R17 signs off both levels from a fresh
 checkout of release 2.1. R18 gives the placed trials and the first full
 pass of the fast grade ``ifec_fast`` at 1.0541 ns, before its leakage
 recovery, and R19 its leakage recovery, the fast grade's hand-off. R20
-signs off the three levels from a fresh checkout of release 3.0.
+signs off the three levels from a fresh checkout of release 3.0. R21 lays
+out every level again after the counter change, and R22 signs the new
+layouts off from a fresh checkout; their rows give ``ifec``'s hand-off, and
+the run records give the other levels.
 
 ===  ==========================  =======  =====  ======  =====  ========  =====  ==========
 Run  Stage reached               Commit   WNS    TNS     Hold   Overflow  DRC    Cell area
@@ -42,4 +45,6 @@ R17  release 2.1, PASS           8bc0106  +16.0  0       +13.2  0         0     
 R18  ifec_fast full pass, PASS   cec2725  +49.6  0       +13.3  0         0      7,198 um2
 R19  ifec_fast leakage, PASS     539ea49  +21.2  0       +13.3  0         0      7,198 um2
 R20  release 3.0, PASS           d3209c3  +21.2  0       +13.3  0         0      7,198 um2
+R21  new layouts to hand-off     fa09624  +20.0  0       +13.9  0         n/a    6,970 um2
+R22  make signoff, three levels  1e7971d  +28.4  0       +13.4  0         0      6,970 um2
 ===  ==========================  =======  =====  ======  =====  ========  =====  ==========
