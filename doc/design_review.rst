@@ -35,7 +35,9 @@ its design work, and its five findings (S-1 to S-5) are covered as the table
 says. Run R18 gives the figures of the fast grade's placed trial and first
 full pass, and run R19 those of its leakage recovery, which close S-3 and
 S-5. Three findings on R18 (P-22 to P-24) are covered by the checks and
-runs that the table names.
+runs that the table names. Two faults found in the released design (P-25
+and P-26) are covered by a new bench case and by runs R21 and R22, in
+which every level was laid out again.
 
 The findings are summarized in the following table. The last column names the
 testbench run, assertion, check or run record that covers each one.
@@ -155,10 +157,20 @@ P-22   Three survivors of the fast grade's        medium    Each compared with t
                                                             the RTL in each mutant's patch         R19 in the README's open items
 P-23   Slews in the stage against sign-off        medium    Cause found: under func the stage      ``make slew-compare`` on the fast
        differ on a scan enable branch                       gives the held scan enable tree no     grade's hand-off, both modes (R19);
-                                                            slew; ECO round 2's pins named         ``make eco-limit-pins``; ifec's
-                                                                                                   tree listed in the README
+                                                            slew; ECO round 2's pins named;        ``make eco-limit-pins``; sign-off
+                                                            ``ifec``'s tree timed from the clock   of ``ifec`` (R22)
+                                                            tree on
 P-24   Comments of the fast grade's settings      low       Each comment states the value that is  ``flow/ifec_fast/config.tcl``; the
        disagree with the values set                         set and why; trials stay in R18        stages rebuilt byte-identical (R19)
+P-25   Counters count the pair that the first     high      Each counter behind its own clock      Counter test patched into the
+       edge of a core reset keeps from the                  gate, enabled by ``rst_n``, its clear  ``core_reset`` run from ``eco/``: a
+       outputs                                              or the reset copy; every level laid    one-cycle pulse at the load of pairs
+                                                            out again                              27 and 14 at both parities (fails
+                                                                                                   before the change), run by ``make
+                                                                                                   check-core-reset`` at 32 and 64
+                                                                                                   units; R21, R22
+P-26   Scan enable repair places no cell at a     medium    Repair wherever hold is below the      ``15_scan_enable`` log of R21; sign-off
+       small positive hold below its margin                 stage's margin at either corner        of ``ifec_scan_enable`` (R22)
 =====  =========================================  ========  =====================================  ======================================
 
 2 Findings
@@ -505,9 +517,11 @@ none reached zero:
 The overflow moves between the backward array, the north edge and the SRAM
 channel as each is relieved, which points at the floorplan's topology (the
 candidate-sum bus of 2,048 wires entering the combine from the east, beside
-the register file) rather than at one setting. The item stays open: ``make
-check-overflow`` fails on the backward array at placement, and
-``signoff/pending`` and the README list it with these figures.
+the register file) rather than at one setting. The layout of R21, made again
+after the counter change of P-25, leaves 7 tracks at placement (3 in the
+backward array), 2 after the clock trees and 17 after the hold cells. The
+item stays open: ``make check-overflow`` fails on the backward array at
+placement, and ``signoff/pending`` and the README list it.
 
 2.25 P-15 Empty corners
 -----------------------
@@ -784,9 +798,10 @@ the fast lane saves 2.0 mW, not the leakage of 128 SRAMs.
 -------------------------------------
 
 Mutants 24 (a valid flag of forward unit 17 stuck at 1), 98 (the control's
-write request for boundaries 1 and 2) and 105 (the combine's held half-merge
-loading every cycle) survive the fast grade's bench, and R18 did not compare
-them with the unmutated design.
+write request for boundaries 1 and 2) and 106 (the combine's held half-merge
+loading every cycle, number 105 before the counter change of P-25) survive
+the fast grade's bench, and R18 did not compare them with the unmutated
+design.
 
 ``make DESIGN=ifec_fast check-mutant-survivors`` runs the unmutated design
 and each mutant, applied as a patch in ``tests/mutants/ifec_fast/survivors``,
@@ -801,7 +816,7 @@ Each patch gives the argument from the RTL. Mutant 24 acts only where the
 unit's state is valid and its partner is not, which no section reaches,
 because each start makes state 0 alone valid and the valid set grows by the
 parity columns. Mutant 98 writes boundaries 1 and 2 into words 1 and 2 of
-the codeword's own bank, and reads address only words 3 to 29. Mutant 105
+the codeword's own bank, and reads address only words 3 to 29. Mutant 106
 loads ``held`` every cycle, but a high half always follows its low half by
 one cycle, so the cycle marked valid holds the low half's maxima in both
 designs. No equivalence proof was run, because the mutants change register
@@ -809,10 +824,11 @@ values in unreachable states, which a register-matched proof reports as a
 difference.
 
 Three seeds of the ``stress`` test (144, 147 and 151) end with fewer output
-pairs than the test's own minimum on the unmutated fast grade (249 and 308
-of 336), so the comparison took seeds 161 to 163 in their place. No pair
-that was checked was wrong. The locked bench runs other seeds and passes,
-and those three were not tried on ``ifec``.
+pairs than the test's own minimum on the unmutated fast grade at 1.0541 ns
+(249, 308 and 280 of 336), so the comparison took seeds 161 to 163 in their
+place. No pair that was checked was wrong. The locked bench runs other
+seeds and passes, and the three pass on ``ifec`` and ``ifec64`` at
+1.2048 ns.
 
 2.43 P-23 Slews in the stage against sign-off
 ---------------------------------------------
@@ -831,17 +847,19 @@ ECO's own limit. The scan enable tree agrees within 7 ps (254.9 against
 Under the func constraints, which hold ``scan_en`` at 0, the stage gives the
 held tree almost no slew (8.3 ps at that pin), while sign-off times the held
 tree in full in both modes. That is the cause of R15's gap: on ``ifec``'s
-current build the branch's pin reads 35.6 ps in the stage under func and
-329.6 ps under the shift constraints, and 317.0 ps in sign-off. The two
+build of that time the branch's pin read 35.6 ps in the stage under func
+and 329.6 ps under the shift constraints, and 317.0 ps in sign-off. The two
 extractions differ on that net by 12.6 ps only, the stage being the higher.
 
-``ifec`` sets no layout constraints of its own, so its stages from the
-clock tree on time the scan enable tree under func, and its 300 ps ECO limit
-never reaches it. Sign-off passes that branch at 317.0 ps against its
-320 ps limit, and the scan enable stage reports 15 pins over 320 ps in its
-own extraction. The layout of ``ifec`` is frozen at release 2.1, so this
-stays listed in the README. The fast grade and ``ifec64`` time ``scan_en``
-into every SE pin from the clock tree on.
+``ifec`` had no layout constraints of its own, so its stages from the clock
+tree on timed the scan enable tree under func, and its 300 ps ECO limit
+never reached it. On the layout of R21 sign-off then read 44 SE pins of the
+backward array over the 320 ps limit, worst 386 ps. Its stages from the
+clock tree on now read ``constraints/ifec_layout.sdc``, which frees
+``scan_en`` as the layout constraints of the fast grade and ``ifec64`` do,
+so the tree gets hold and slew repair there. Sign-off of the hand-off
+built so (run R22) finds no pin over the slew limit in either mode, the
+worst at 253.7 ps at SS.
 
 The log of the fast grade's ECO round 2 does not name its two pins, and the
 round overwrote the database that it counted on. ``make eco-limit-pins``
@@ -862,6 +880,42 @@ above" against "two for ifec", whose value is 3. Each comment now gives the
 value that is set and the reason, and the densities tried stay in R18. The
 fast grade's stages rebuilt from the floorplan gave byte-identical DEFs and
 netlist (R19).
+
+2.45 P-25 Counters at the first edge of a core reset
+----------------------------------------------------
+
+The output register clears ``out_valid`` from the ``rst_n`` pin at the
+first edge E of a core reset, but the counters took their increments from
+the send state, which only the registered reset copy stops, at E+1. A
+one-cycle reset at the edge that loads the last pair of a codeword left
+that pair unsent, and a read of CODEWORDS taken at the first ``aclk`` edge
+after E returned 1 where the interface specification gives 0. CORRECTED
+likewise took the corrected bits of the pair loaded at E. Each counter now
+has its own clock gate, enabled by ``rst_n``, by its clear or while the
+reset copy is low, so the pin holds the counters at E without entering the
+adders, whose carry chain its 480 ps input budget cannot cross. Run R21
+gives the first form of the change, which did, and the new layouts. The
+bench is frozen, so the test of this case is a patch,
+``eco/04_core_reset_counter_bench.patch``: the patched copies of ``ifec``'s
+ECO and of the fast grade carry it into their sign-off, and ``make
+check-core-reset`` runs it on the frozen RTL at 32 and 64 units. Two
+mutants of the counters' clock gates in sign-off's draw on ``rtl/``
+(numbers 4 and 26 of ``ifec``, R22) survive the frozen bench and reopen
+this fault; the patched copy's bench catches both, and ``make
+check-core-reset-mutants`` applies each to a copy of ``rtl/`` and sees the
+test fail on it.
+
+2.46 P-26 Scan enable repair short of its margin
+------------------------------------------------
+
+The scan enable repair stage of ``ifec`` computed the delay that its 20 ps
+margin needs, but placed a cell only where that need exceeded the margin,
+that is where hold was already negative. A base layout with a few ps of
+positive hold at FF would have gone to sign-off with no cell, although
+sign-off had read that hold 6.6 ps below the stage's figure before. The stage now
+repairs wherever the need is positive at either corner and prints any
+corner that ends below the margin. Its choice of cell still rests on wires
+estimated from the placement, which R21 lists as a weakness.
 
 3 Checked and sound
 ===================

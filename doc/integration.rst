@@ -61,10 +61,10 @@ scan chains each stay within one clock domain.
 
 The SRAM clock pins arrive before the registers, by design, so that the
 SRAM inputs need fewer hold buffers. Their offsets from the mean ``clk``
-arrival at the registers lie between -59.1 and -32.9 ps at SS and between
--41.7 and -17.0 ps at FF on the handed-off database; section 10 of the
-specification gives each pin's window, and the clock skew check holds the
-block to it. The block's views contain these offsets, and chip integration
+arrival at the registers lie between -38.9 and -18.7 ps at SS and between
+-25.6 and -14.5 ps at FF on the handed-off database (``make
+check-clock-skew``, run R21); section 10 of the specification gives each
+pin's window, and the clock skew check holds the block to it. The block's views contain these offsets, and chip integration
 need not act on them.
 
 4 Resets
@@ -101,13 +101,17 @@ sequence that the four-state reset simulation uses is the following.
 3. Both resets rise together after a falling edge of ``aclk``.
 4. The first AXI4-Lite request is made 32 ``clk`` cycles later.
 
-After that sequence every output and every register read is known and equal
-to its reset value. CTRL.ENABLE of ``ifec`` resets to 0 from release 2.1, so
-the lane controller writes CTRL.ENABLE = 1 once the lane is locked, and the
-slice decodes from the first start after the edge of that write (section 6
-of the specification). ``ifec`` 1.0 to 2.0 and ``ifec64`` reset it to 1 and
-decode from the release of the resets. Shorter sequences follow from section 4 of the interface
-specification but were not simulated from an unknown state.
+After that sequence every register read and every output that has a reset
+value is known and equal to it. ``out_llr0`` and ``out_llr1`` have no reset
+and are undefined until the first output pair, since the interface leaves
+them free while ``out_valid`` is 0. ``scan_out`` of the scan-stitched
+netlist has no reset value either. CTRL.ENABLE of ``ifec`` resets to 0
+from release 2.1, so the lane controller writes CTRL.ENABLE = 1 once the
+lane is locked, and the slice decodes from the first start after the edge
+of that write (section 6 of the specification). ``ifec`` 1.0 to 2.0 and
+``ifec64`` reset it to 1 and decode from the release of the resets.
+Shorter sequences follow from section 4 of the interface specification but
+were not simulated from an unknown state.
 
 An input pair is taken from the first ``clk`` edge at which ``rst_n`` is 1,
 as section 4.1 of the interface specification gives.
@@ -131,9 +135,10 @@ South  ``scan_*``                          both      4 ns input and output delay
 ``scan_en`` is timed in mode ``shift`` from release 1.1 as an input on
 ``clk`` with the south budget: the chip must make it change no earlier than
 the mean ``clk`` arrival at the block's registers and no later than 4.0 ns
-after it, for each edge at which it changes, at SS and at FF. The mean
-arrival lies 242.9 ps (SS) and 150.7 ps (FF) after the ``clk`` pin edge
-(section 10), and the ``shift`` timing models give the same requirement as
+after it, for each edge at which it changes, at SS and at FF. On the
+handed-off database sign-off counts that mean arrival as 240.9 ps (SS)
+and 147.4 ps (FF) after the ``clk`` pin edge (section 10), and the
+``shift`` timing models give the same requirement as
 setup and hold arcs of ``scan_en`` against ``clk``. The chip's ``scan_en``
 must therefore hold its old value for at least that time after the edge at
 the ``clk`` pin. A scan enable launched by a register whose clock arrives no
@@ -177,21 +182,21 @@ Static IR drops of the chip grid and of the block add, so the total budget
 must be shared between the levels. The specification limits the block's own
 share to 3% of the supply on each net, from its M9 pins to its cells, at the
 power of the sustained workload with 3 mW counted for each SRAM. The block
-takes 1.55% (10.8 mV at 0.7 V, run R16) of that 3%. The chip must allot the
+takes 1.84% (12.9 mV at 0.7 V, run R22) of that 3%. The chip must allot the
 rest of the supply tolerance to its own grid, up to those pins.
 
 8 Hand-off views
 ================
 
-The handed-off database of ``ifec`` in release 2.1 is stage
-``16_metal_eco``, the metal-only ECO of section 12 on the spared base. The
-spared base ends in stage ``15_scan_enable``, the leakage-recovered layout
-(``13_leakage``: the signed-off routed layout with cells swapped to higher
-threshold flavours, no cell or wire moved) with one delay cell added where
-the scan enable tree starts, and the two nets at that cell routed again.
-Releases 1.1 and 2.0 handed off the ``15_scan_enable`` stage of the layout
-without spares. ``make views`` writes every view from the hand-off database
-into ``build/ifec/views/``, and the files are given in the following table.
+The handed-off database of ``ifec`` is stage ``16_metal_eco``, the
+metal-only ECO of section 12 on the spared base. The spared base ends in
+stage ``15_scan_enable``, the leakage-recovered layout (``13_leakage``: the
+signed-off routed layout with cells swapped to higher threshold flavours,
+no cell or wire moved), to which that stage adds a delay cell where the
+scan enable tree starts only where the tree's hold is below 20 ps. On the
+current layout the tree meets that margin and the stage adds none. ``make
+views`` writes every view from the hand-off database into
+``build/ifec/views/``, and the files are given in the following table.
 
 =====================  ============================================================
 File                   Content
@@ -242,25 +247,24 @@ and LVS treat it as a black box.
 10 Measured figures
 ===================
 
-The figures of the handed-off block of release 2.1, from the sign-off run
-of the ECO and the clock skew check of its database (run R16), are given in
-the following table. They rest on the typical-only SRAM view where a path
-passes through a macro. Release 1.1's figures are in run R09.
+The figures of the handed-off block, from the sign-off run of the ECO
+(run R22), are given in the following table. They rest on the typical-only
+SRAM view where a path passes through a macro.
 
 =========================================  ==================================
 Figure                                     Value
 =========================================  ==================================
 Die                                        189.702 x 151.740 um
-Clock latency, SS (sign-off figure)        277 ps
-Mean clk arrival at registers, SS / FF     273.1 / 164.8 ps
-Port skew at the port registers            26.2 ps
-Setup slack, func, SS                      +16.0 ps
-Hold slack, func, FF                       +13.2 ps
-Scan enable setup, shift, SS               +3.96 ns
-Scan enable hold, shift, SS / FF           +69.2 / +20.8 ps
-Power of the sustained workload, TT        40.5 mW, SRAMs 21.6 mW of it
-Leakage at TT 25 C                         0.528 mW, SRAMs 0.516 mW of it
-Static IR drop of the block                1.55% (10.8 mV)
+Clock latency, SS (sign-off figure)        255 ps
+Mean clk arrival at registers, SS / FF     240.9 / 147.4 ps
+Port skew at the port registers            25.4 ps
+Setup slack, func, SS                      +28.4 ps
+Hold slack, func, FF                       +13.4 ps
+Scan enable setup, shift, SS               +4.21 ns
+Scan enable hold, shift, SS / FF           +94.5 / +35.5 ps
+Power of the sustained workload, TT        40.6 mW, SRAMs 21.6 mW of it
+Leakage at TT 25 C                         0.527 mW, SRAMs 0.516 mW of it
+Static IR drop of the block                1.84% (12.9 mV)
 =========================================  ==================================
 
 The chip's own share of the IR budget is what the chip's supply tolerance
@@ -273,13 +277,12 @@ leaves after the block's measured drop.
 every 31 cycles (section 14 of the specification). It is hardened as one
 flat block of its own, with the same ports, clocks, modes, resets and port
 budgets as ``ifec`` (sections 2 to 5), so that the notes above hold for it
-except where this section says otherwise. The handed-off database of
-release 2.0 is its stage ``13_leakage``: the signed-off routed layout with
-cells swapped to higher threshold flavours, no cell or wire moved. From the
-clock tree on its layout stages time ``scan_en`` into every SE pin, so it
-needs no scan enable repair stage. The figures of this section come from
-the sign-off run of ``ifec64_leakage`` in run R13, unless a line names
-another source.
+except where this section says otherwise. The handed-off database is its
+stage ``13_leakage``: the signed-off routed layout with cells swapped to
+higher threshold flavours, no cell or wire moved. From the clock tree on
+its layout stages time ``scan_en`` into every SE pin, so it needs no scan
+enable repair stage. The figures of this section come from the sign-off
+run of ``ifec64_leakage`` in run R22, unless a line names another source.
 
 11.1 Abstract and pins
 ----------------------
@@ -330,41 +333,42 @@ width and the M7 spacing on either side, and obstructs M1 to M9 elsewhere.
 The block's clock insertion delay, from the clock pin to the registers, is
 given in the following table for the top's clock budget, from ``make
 DESIGN=ifec64 check-clock-skew`` on ``13_leakage`` with its extracted
-parasitics.
+parasitics (run R21).
 
 =====  ======  ===========  =====  =========  =========  =========  =======
 Clock  Corner  Sinks        Count  Minimum    Mean       Maximum    Skew
 =====  ======  ===========  =====  =========  =========  =========  =======
-clk    SS      registers    9,875  263.5 ps   280.7 ps   299.0 ps   35.5 ps
-clk    FF      registers    9,875  157.0 ps   171.7 ps   183.8 ps   26.8 ps
-clk    SS      SRAMs        4      317.7 ps   322.3 ps   329.3 ps   11.6 ps
-clk    FF      SRAMs        4      190.2 ps   192.7 ps   196.1 ps   5.8 ps
-aclk   SS      registers    59     299.4 ps   302.6 ps   311.3 ps   11.8 ps
-aclk   FF      registers    59     175.7 ps   178.0 ps   186.0 ps   10.3 ps
+clk    SS      registers    9,875  282.9 ps   307.3 ps   342.6 ps   59.7 ps
+clk    FF      registers    9,875  170.6 ps   189.4 ps   217.5 ps   47.0 ps
+clk    SS      SRAMs        4      331.5 ps   340.0 ps   363.8 ps   32.2 ps
+clk    FF      SRAMs        4      196.9 ps   203.4 ps   220.8 ps   23.8 ps
+aclk   SS      registers    59     292.2 ps   295.3 ps   298.4 ps   6.1 ps
+aclk   FF      registers    59     169.1 ps   171.2 ps   173.1 ps   4.0 ps
 =====  ======  ===========  =====  =========  =========  =========  =======
 
-Sign-off gives a clock latency of 284.4 ps at SS, and counts the port
-budgets from mean arrivals of 260.9 ps (SS) and 161.2 ps (FF) for ``clk``
-and 284.4 ps (SS) and 167.8 ps (FF) for ``aclk``; the scan enable
-requirement of section 5 counts from those ``clk`` figures on this block.
+Sign-off gives a clock latency of 288.3 ps at SS, and counts the port
+budgets from mean arrivals of 288.3 ps (SS) and 180.3 ps (FF) for ``clk`` and 278.1 ps (SS) and 161.7 ps (FF)
+for ``aclk``. The chip's ``scan_en`` on this block must therefore hold its
+old value for at least 288.3 ps (SS) and 180.3 ps (FF) after the edge at the ``clk``
+pin, in place of the figures of section 5.
 The timing models contain the insertion delay in their arcs, as on
 ``ifec`` (section 8). The two clock pins must meet the 20 ps skew limit of section 3
 at the block pins. Unlike ``ifec``, whose SRAM clocks arrive before the
 registers, the SRAM clock pins of ``ifec64`` hang on the registers' leaf
-nets and arrive 18.5 to 24.4 ps after the mean register arrival at FF and
-37.0 to 48.6 ps after it at SS; section 14.9 of the specification gives
-their windows. The chip need not act on these offsets.
+nets and arrive 7.5 to 31.4 ps after the mean register arrival at FF and
+24.2 to 56.5 ps after it at SS (run R21); section 14.9 of the specification
+gives their windows. The chip need not act on these offsets.
 
 11.4 IR drop
 ------------
 
 The block's own static drop, from its M9 pins to its cells at the power of
-the sustained workload with 3 mW for each SRAM, is 1.42% of the supply
-(9.96 mV at 0.7 V) on the worse rail, of the 3% that the specification
+the sustained workload with 3 mW for each SRAM, is 1.35% (9.42 mV at 0.7 V) of the supply
+on the worse rail, of the 3% that the specification
 gives the block. The chip must allot the rest of its supply tolerance to
 its own grid, up to those pins, as section 7 says for ``ifec``. The drop
 was measured with every M9 strap held at the supply over its whole length.
-The workload power is 63.57 mW at TT, of which the SRAMs take 21.55 mW.
+The workload power is 63.54 mW, of which the SRAMs take 21.58 mW, at TT.
 
 11.5 What rests on the typical-only SRAM view
 ---------------------------------------------
@@ -377,7 +381,7 @@ hold at FF counts the typical clock-to-output of 196 ps), the SRAM clock
 offset windows, whose early side gives that clock-to-output no credit, the
 20 ps of extra hold margin that the layout keeps at the SRAM clock pins,
 the workload power (the SRAMs take a third of it), the IR drop that
-follows from it, and the SRAM share of the leakage (0.516 of 0.545 mW at
+follows from it, and the SRAM share of the leakage (0.516 of 0.548 mW at
 TT 25 C). The GDS does not contain the macro's layout, and DRC and LVS
 treat it as a black box.
 
@@ -388,12 +392,11 @@ treat it as a black box.
 -----------------
 
 The function of ``ifec`` changes in one point: CTRL.ENABLE resets to 0
-(section 4). The change was made as on a taped-out block, in two steps. A
-new layout of ``ifec`` from the frozen RTL and the same synthesized netlist
-carries spare cells and keeps the old function (the spared base). The
-change is then made on it in spare cells and metal only: one spare AND2 of
-the register file's group, ``spare_g03_and2`` at (124.254, 146.070) um,
-goes between the next-state net of ``u_regs.ctrl_enable`` and its D pin,
+(section 4). The change is made as on a taped-out block, in two steps. A
+layout of ``ifec`` from the sources in ``rtl/`` carries spare cells and
+keeps the old function (the spared base). The change is then made on it in
+spare cells and metal only: one spare AND2 of the register file's group,
+``spare_g03_and2`` at (125.118, 146.070) um (run R21), goes between the next-state net of ``u_regs.ctrl_enable`` and its D pin,
 with its other input on the register file's reset copy. Four nets are
 routed again, and no cell is added, moved, removed or resized.
 
@@ -401,7 +404,7 @@ The masks that the ECO changes are those of M1 to M4 and of the vias V1 to
 V3. On M1 only the pads of the new V1 vias on the cells' pins change. Every
 layer from V4 up is the spared base's, and so are the base layers (every
 cell, fill cell and tap in its place). The pins, the abstract and the
-outline are unchanged, so the LEF of release 2.1 equals the spared base's.
+outline are unchanged, so the hand-off LEF equals the spared base's.
 Any chip-level view that was built on the spared base's LEF stands. The
 timing models, netlist, SPEF and GDS are those of the ECO database.
 
@@ -424,12 +427,12 @@ SRAM channel    5       RVT      ``g15`` to ``g19``
 Forward array   2       LVT      ``g20``, ``g21``
 Backward array  3       LVT      ``g22`` to ``g24``
 Combine         2       RVT      ``g25``, ``g26``
-Free area       16      RVT      ``g27`` to ``g42``
+Free area       17      RVT      ``g27`` to ``g43``
 ==============  ======  =======  ===================================================
 
-Every register outside the arrays and the combine lies within 14.2 um of a
-free spare of each function, and every register in them within 24.7 um
-(``make check-spares`` on ``6_spares.def``).
+Every register outside the arrays and the combine lies within 14.3 um of a
+free spare of each function, and every register in them within 24.4 um
+(``make check-spares`` on ``6_spares.def``, run R21).
 
 12.3 A later metal-only ECO
 ---------------------------
@@ -460,10 +463,10 @@ lane then needs 56 slices in place of 64. The block is a drop-in for
 ``ifec``: its top module has exactly the ports of ``ifec``, and its abstract
 equals the one of ``ifec`` shape by shape, cell names aside. The notes of
 sections 2 to 10 hold for it except where this section says otherwise. The
-handed-off database of release 3.0 is its stage ``13_leakage``, the
+handed-off database is its stage ``13_leakage``, the
 signed-off routed layout with cells swapped to higher threshold flavours,
 no cell or wire moved. The figures of this section come from the sign-off
-of ``ifec_fast_leakage`` in run R19, unless a line names another source.
+of ``ifec_fast_leakage`` in run R22, unless a line names another source.
 
 13.1 Views and abstract
 -----------------------
@@ -473,7 +476,7 @@ of ``ifec_fast_leakage`` in run R19, unless a line names another source.
 ``ifec_fast`` in the GDS, LEF, netlist and Liberty models, and a manifest
 with their checksums. The LEF is 189.702 x 151.740 um, as that of
 ``ifec``. Its 161 pins, the ``VDD`` and ``VSS`` straps on M9, the reserved
-M7 tracks and the obstructions are those of ``ifec``'s LEF of release 2.1,
+M7 tracks and the obstructions are those of ``ifec``'s hand-off LEF,
 which ``make DESIGN=ifec_fast check-abstract`` compares shape by shape, and
 ``make DESIGN=ifec_fast check-lef`` checks the LEF against the routed
 layout. A fast slice can therefore take the place of an ``ifec`` slice in
@@ -498,7 +501,11 @@ South  ``scan_*``                          both      4 ns input and output delay
 =====  ==================================  ========  =============================  =========
 
 The shift mode keeps the 10 ns period of ``ifec``, and ``scan_en`` is timed
-in it as section 5 says. The fast grade's timing models were written from
+in it against the fast grade's own mean ``clk`` arrival at its registers,
+which sign-off counts as 234.8 ps (SS) and 144.7 ps
+(FF) after the ``clk`` pin edge (section 13.3). The chip's ``scan_en`` must
+hold its old value for at least that time after the edge at the ``clk``
+pin, and change no later than 4.0 ns after the mean arrival. The fast grade's timing models were written from
 ``constraints/ifec_fast_func.sdc`` and ``constraints/ifec_fast_shift.sdc``,
 and the ``shift`` models carry the setup and hold arcs of ``scan_en``
 against ``clk``.
@@ -509,24 +516,24 @@ against ``clk``.
 The block's clock insertion delay, from the clock pin to the registers and
 the SRAM clock pins, is given in the following table for the top's clock
 budget, from ``make DESIGN=ifec_fast check-clock-skew`` on ``13_leakage``
-with its extracted parasitics.
+with its extracted parasitics (run R21).
 
 =====  ======  ===========  =====  =========  =========  =========  =======
 Clock  Corner  Sinks        Count  Minimum    Mean       Maximum    Skew
 =====  ======  ===========  =====  =========  =========  =========  =======
-clk    SS      registers    6,467  236.1 ps   253.1 ps   280.5 ps   44.4 ps
-clk    FF      registers    6,467  140.3 ps   154.0 ps   170.1 ps   29.8 ps
-clk    SS      SRAMs        4      238.4 ps   241.0 ps   243.8 ps   5.4 ps
-clk    FF      SRAMs        4      137.2 ps   142.6 ps   147.0 ps   9.9 ps
-aclk   SS      registers    59     270.1 ps   270.7 ps   271.3 ps   1.3 ps
-aclk   FF      registers    59     156.7 ps   157.5 ps   158.1 ps   1.4 ps
+clk    SS      registers    6,467  237.3 ps   254.9 ps   272.4 ps   35.0 ps
+clk    FF      registers    6,467  145.3 ps   155.6 ps   167.8 ps   22.6 ps
+clk    SS      SRAMs        4      247.6 ps   253.2 ps   255.6 ps   8.0 ps
+clk    FF      SRAMs        4      146.2 ps   151.9 ps   155.9 ps   9.7 ps
+aclk   SS      registers    59     273.0 ps   273.4 ps   273.8 ps   0.8 ps
+aclk   FF      registers    59     158.5 ps   159.1 ps   159.7 ps   1.2 ps
 =====  ======  ===========  =====  =========  =========  =========  =======
 
-Sign-off counts the port budgets from mean arrivals of 234.1 ps (SS) and
-144.1 ps (FF) for ``clk`` and 253.7 ps (SS) and 148.1 ps (FF) for
-``aclk``. The SRAM clocks tap the clock net one level above the registers'
-leaf nets and arrive 7.0 to 16.8 ps before the mean register arrival at
-FF, inside their windows (section 17.10 of the specification). The two
+Sign-off counts the port budgets from mean arrivals of 234.8 ps (SS) and 144.7 ps (FF) for
+``clk`` and 256.8 ps (SS) and 149.9 ps (FF) for ``aclk``. The SRAM clocks tap the clock net
+one level above the registers' leaf nets and arrive between 9.4 ps before
+and 0.3 ps after the mean register arrival at FF, inside their windows
+(section 17.10 of the specification). The two
 clock pins must meet the 20 ps skew limit of section 3 at the block pins,
 as for ``ifec``.
 
@@ -534,13 +541,12 @@ as for ``ifec``.
 ----------------------
 
 The block's own static drop, from its M9 pins to its cells at the power of
-the sustained workload with 3 mW for each SRAM, is 1.39% of the supply
-(9.75 mV at 0.7 V) on the worse rail, of the 3% that the specification
-gives the block. The chip must allot the rest of its supply tolerance to
-its own grid, as section 7 says. The workload power at 1.0541 ns is
-45.57 mW at TT, of which the SRAMs take 22.87 mW. The leakage at TT 25 C is
-0.5686 mW a slice, 31.84 mW for the 56 slices of a lane, against
-33.81 mW for the 64 slices of an ``ifec`` lane.
+the sustained workload with 3 mW for each SRAM, is 1.30% (9.09 mV at 0.7 V) of the supply on
+the worse rail, of the 3% that the specification gives the block. The chip
+must allot the rest of its supply tolerance to its own grid, as section 7
+says. The workload power at 1.0541 ns is 45.63 mW at TT, of which the SRAMs take 22.87 mW. The leakage at
+TT 25 C is 0.569 mW a slice, 31.86 mW for the 56 slices of a lane,
+against 33.74 mW for the 64 slices of an ``ifec`` lane.
 
 13.5 What rests on the typical-only SRAM view
 ---------------------------------------------
@@ -550,8 +556,9 @@ for ``ifec`` (section 9). On the fast grade its delay arcs are derated by
 the kit's own SS/TT and FF/TT ratios for SDFHx1, 1.56 late and 0.67 early
 with the 5% OCV included, in place of the 10% of ``ifec``. The following
 figures rest on that view and those derates and are estimates: the SRAM
-read and write paths at SS and FF (read setup +150.3 ps at SS, read hold
-+151.4 ps at FF), the SRAM clock offset windows, the workload power and the
-IR drop that follows from it, and the SRAMs' 0.5156 mW of the leakage. The
+read and write paths at SS and FF (read setup +100.6 ps at SS, read hold
++160.8 ps at FF, ``make DESIGN=ifec_fast sram-paths``, run R21), the SRAM
+clock offset windows, the workload power and the IR drop that follows from
+it, and the SRAMs' 0.516 mW of the 0.569 mW of the leakage. The
 GDS does not contain the macro's layout, and DRC and LVS treat it as a
 black box.

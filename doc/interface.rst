@@ -89,14 +89,16 @@ carry information bits 2p and 2p+1 in pair p, clipped to ±CLIP. While
 The slave holds ``axi_arready`` high while it has no read response pending
 and is not held by a reset. A read is taken at an edge where ``axi_arvalid``
 and ``axi_arready`` are both 1. The data of the register are captured at that
-edge, and ``axi_rvalid`` rises after it and stays high until ``axi_rready``.
-``axi_arready`` is low from the taking edge until the response is taken.
+edge, and ``axi_rvalid`` is 1 after that edge and stays high until
+``axi_rready``. ``axi_arready`` is low from the taking edge until the
+response is taken.
 
 ``axi_awready`` and ``axi_wready`` are high while no write is pending and no
 reset holds the slave. The address and the data may be taken at the same
-edge or at different edges, in either order. The register is written at the
-edge after both are held, ``axi_bvalid`` rises after that edge and stays high
-until ``axi_bready``, and both readies stay low until the response is taken.
+edge or at different edges, in either order. Each ready is low after the
+edge that takes its own channel, and both stay low until the response is
+taken. The register is written at the edge after both are held, and
+``axi_bvalid`` is 1 after that edge and stays high until ``axi_bready``.
 
 Reads and writes run independently. A read and a write of one register that
 meet are ordered by their taking edges: a read taken at or before the write
@@ -137,7 +139,8 @@ Port                 Behaviour
 In stream            No pair is taken at edges E to X-1. A pair at edge X is taken.
 Out stream           ``out_valid`` and ``out_start`` are 0 after edges E to X.
                      Every codeword in flight is dropped.
-Counters             CODEWORDS and CORRECTED are cleared at edges E+1 to X.
+Counters             A pair that edge E keeps from the outputs is not counted.
+                     CODEWORDS and CORRECTED are cleared at edges E+1 to X.
 AXI4-Lite readies    Low after every ``aclk`` edge n with E <= n <= X+1. They rise after
                      the first ``aclk`` edge after X+1 when no response is pending, and
                      a new request can be taken at the ``aclk`` edge after that. A
@@ -158,7 +161,9 @@ Port                 Behaviour
 ===================  ================================================================
 AXI4-Lite outputs    Valids, data and responses are 0 after edges E' to X'. A
                      handshake at edge E' is not taken, since AXI4-Lite requires the
-                     master to be in reset too. Pending responses are dropped.
+                     master to be in reset too. Pending responses are dropped. A
+                     write whose address and data are both held at E' is dropped,
+                     a counter clear included.
 AXI4-Lite readies    0 after edges E' to X'-1, and high again after edge X' unless
                      the core reset holds them, so a request can be taken at X'+1.
 CTRL, CLIP           Return to their reset values (section 3.2) at edges E'+1 to X'

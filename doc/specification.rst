@@ -39,7 +39,8 @@ slices of a lane once the lane is locked. With ENABLE resetting to 1, every
 slice decoded the training patterns after each reset, counted them in
 CODEWORDS and CORRECTED and spent power on them. The change is made in metal only
 (section 16) on a new layout of ``ifec`` that carries spare cells (section
-15). ``ifec64`` keeps its release 2.0 layout and function.
+15). ``ifec64`` keeps the function of release 2.0, in which ENABLE resets
+to 1.
 
 2 Code
 ======
@@ -379,12 +380,13 @@ Level and release                               CTRL reset
 ``ifec``, releases 1.0, 1.1 and 2.0             1
 ``ifec``, spared base of release 2.1            1
 ``ifec``, hand-off of release 2.1               0
-``ifec64``, with its release 2.0 layout         1
+``ifec64``                                      1
 ``ifec_fast``                                   0
 ==============================================  ==========
 
 CTRL and CLIP are written when WSTRB bit 0 is 1, and keep their value
-otherwise. A write to a counter clears it whatever WSTRB holds. Unused bits
+otherwise, with an OKAY response either way. A write to a counter clears it
+whatever WSTRB holds. Unused bits
 read 0. An access to any other address gets SLVERR and reads 0.
 
 The decoder samples CTRL.ENABLE and CLIP once a codeword, at the edge that
@@ -415,8 +417,10 @@ active low. Each reset clears only its own domain. The exact entry and exit
 cycles at every port are in doc/interface.rst.
 
 Within a domain, the reset pin clears the flip-flops behind the valid and
-ready outputs and qualifies the input capture. The rest of the domain takes a
-registered copy of the pin. Valid outputs are held clear while either the pin
+ready outputs and qualifies the input capture. In the ``clk`` domain it also
+stops the clocks of the two counters, so that the pair that the pin keeps
+from the outputs at its first edge is not counted. The rest of the domain
+takes a registered copy of the pin. Valid outputs are held clear while either the pin
 or its copy is active, so a one-cycle reset leaves no stale valid behind.
 Every clock-gate enable includes its domain's reset copy.
 
@@ -666,7 +670,7 @@ still pass. The clock skew check holds each pin to its window.
 
 Clock gates are the kit's ICG cells behind ``ifec_clock_gate``. They gate
 the input buffer slots, each ACS array while no codeword is in flight, the
-output buffer slots and the register file.
+output buffer slots, the two counters and the register file.
 
 Hold at the SRAM inputs is met first by clock skew toward the macros and
 then by hold buffers in the channel. About 900 macro inputs may need up to
@@ -846,20 +850,21 @@ map, the SRAMs and the sign-off corners are those of ``ifec``. The level is
 built with ``make DESIGN=ifec64`` in ``build/ifec64`` from ``rtl/ifec64.f``
 and the settings of ``flow/ifec64/config.tcl`` over those of ``ifec``, and it
 is signed off by ``signoff/ifec64.toml`` against the limits of
-``signoff/ifec64.limits.toml``. It keeps the frozen RTL, in which CTRL resets
-to 1, and its release 2.0 layout without spare cells. Its main figures are
-given in the following table.
+``signoff/ifec64.limits.toml``. It keeps the function of release 2.0, in
+which CTRL resets to 1, and its layout has no spare cells. Its main figures
+are given in the following table.
 
 ======================================  ===============================================
 Item                                    Value
 ======================================  ===============================================
 ACS units a direction                   64, one state each, one section a cycle
-Input contract                          a pair in any cycle, starts at least 31 apart
+Input contract                          a pair in any cycle, starts at least 31 apart,
+                                        counted from X after a core reset
 Codeword period                         31 cycles
 Latency, pair 30 to first output pair   37 cycles (limit 71)
 Backward array idle a codeword          3 cycles at least
-Cells, synthesized                      75,235 (9,934 flip-flops)
-Cells, placed and routed (R12)          82,181 and 87,012 standard cells
+Cells, synthesized (R21)                75,095 (9,934 flip-flops)
+Cells, placed and routed (R21)          81,793 and 87,363 standard cells
                                         without taps and fill
 Cell ceiling                            174,000
 ======================================  ===============================================
@@ -915,13 +920,14 @@ bits.
 14.3 Size
 ---------
 
-The frozen RTL (section 14.8) synthesizes to 75,235 cells and 9,934
+The RTL of the freeze (section 14.8) synthesized to 75,235 cells and 9,934
 flip-flops, 10,456.0 um2 of cells, and 11,180.2 um2 once every flip-flop is
-counted at the area of its scan twin. The array and combine regions hold
+counted at the area of its scan twin. With the counters' clock gates the
+RTL synthesizes to 75,095 cells (R21). The array and combine regions hold
 88% of the placed cells. The first synthesis at 64 units, before the
-changes of section 14.2, had 72,419 cells. The block of run R12 has 82,181
-standard cells without taps once placed and 87,012 once routed, with clock
-trees and 3,614 hold buffers, below the plan's estimate of 87,000 cells at
+changes of section 14.2, had 72,419 cells. The block of run R21 has 81,793
+standard cells without taps once placed and 87,363 once routed, with clock
+trees and 4,019 hold buffers, below the plan's estimate of 87,000 cells at
 placement and well inside the ceiling of 174,000.
 
 14.4 Floorplan
@@ -1003,8 +1009,10 @@ keeps the mesh drop near that of ``ifec``. On the placed trial the workload
 draws 61.3 mW with the SRAMs at 3 mW each, and the static drop estimated at
 global route is 1.86% on VDD and 1.38% on VSS, before any clock tree
 (``make power-estimate``, run R10). These are estimates, and the limit of 3%
-a rail is judged by sign-off on the routed block: on that of R12 sign-off
-reads 65.03 mW and a drop of 1.47% on VDD and 1.30% on VSS.
+a rail is judged by sign-off on the routed block. On the block of R21
+sign-off (run R22) reads 64.83 mW and a drop of
+1.39% (9.74 mV) on VDD and
+1.27% (8.86 mV) on VSS.
 
 14.6 Threshold voltage
 ----------------------
@@ -1035,7 +1043,7 @@ cell's flavour through sizing, restores the plan after every repair of the
 placement, clock-tree, routing and ECO stages, counts the cells by region,
 flavour and class after each, and stops a stage whose mix breaks it. On the
 placed trial of R10 the block had 10.4% SLVT and 39.9% RVT cells, and the
-routed block of R12 has 9.9% and 42.1%, against the limits of 28% and 30%.
+routed block of R21 has 9.7% and 42.8%, against the limits of 28% and 30%.
 
 14.7 Timing at placement
 ------------------------
@@ -1071,7 +1079,8 @@ section 14.2. The outline of section 14.4 is derived from the scan-inserted
 netlist of that commit, and the routed layout and sign-off run of R12 are
 on that outline. A later change to the 64-unit branch of the RTL needs the
 outline derived again. The 32-unit netlist of that commit is byte-identical
-to release 1.1's.
+to release 1.1's. The counter change of R21 is in the output buffer that
+both sizes share, and the outline stays.
 
 14.9 Clock trees
 ----------------
@@ -1091,9 +1100,9 @@ derivative, each set in ``flow/ifec64/config.tcl``:
   latest ungated register at SS, and a move that puts their earliest
   register more than 5 ps before the earliest ungated one is taken back.
   Routed with the builder's balance alone, the gated array registers came
-  up to 60 ps after the rest and the skew was 78 ps. In R12 the backward
-  candidate gate (2,055 registers) and both metric gates (512 each) moved
-  one level, and a second move of the forward metric gate was taken back.
+  up to 60 ps after the rest and the skew was 78 ps. In R21 the backward
+  candidate gate (2,055 registers) and the forward metric gate (512) moved
+  one level, and the backward metric gate stayed.
 - ``aclk`` is balanced against ``clk`` with delay buffers on its root until
   it arrives 27 ps ahead of ``clk`` in the placement estimate, the mean of
   the two corners by which the routed ``aclk`` registers had come after the
@@ -1128,22 +1137,32 @@ window (the fault ``sram_clock_on_early_branch`` of
 ``signoff/ifec64.toml``); one buffer up, past its own buffer only, it
 stays inside.
 
-The skew and insertion delay of the routed trees of R12, from ``make
-check-clock-skew``, are given in the following table, in ps.
+The skew and insertion delay of the routed trees of R21, from ``make
+check-clock-skew`` on the hand-off database (``13_leakage`` with its
+extracted parasitics), are given in the following table, in ps.
 
 =======  ======  =========  ======  ===========  ===========  ======
 Clock    Corner  Sinks      Count   Insertion    Mean         Skew
 =======  ======  =========  ======  ===========  ===========  ======
-clk      SS      registers  9,875   263.5-299.0  280.7        35.5
-clk      SS      SRAMs      4       317.7-329.3  322.3        11.6
-clk      FF      registers  9,875   157.0-184.0  171.7        27.0
-clk      FF      SRAMs      4       190.2-196.1  192.7        5.8
-aclk     SS      registers  59      299.4-311.3  302.6        11.8
-aclk     FF      registers  59      175.7-186.0  178.0        10.3
+clk      SS      registers  9,875   282.9-342.6  307.3        59.7
+clk      SS      SRAMs      4       331.5-363.8  340.0        32.2
+clk      FF      registers  9,875   170.6-217.5  189.4        47.0
+clk      FF      SRAMs      4       196.9-220.8  203.4        23.8
+aclk     SS      registers  59      292.2-298.4  295.3        6.1
+aclk     FF      registers  59      169.1-173.1  171.2        4.0
 =======  ======  =========  ======  ===========  ===========  ======
 
-The mean ``aclk`` register arrival lies 21.8 ps (SS) and 6.3 ps (FF) after
-the mean ``clk`` arrival, within the 30 ps of section 10.
+The mean ``aclk`` register arrival lies 12.0 ps (SS) and 18.2 ps (FF)
+before the mean ``clk`` arrival, within the 30 ps of section 10. The
+register skew of ``clk`` at SS is 0.3 ps inside the limit of 60 ps.
+
+The windows in ``flow/ifec64/sram_windows.tcl`` were not derived again
+for the layout of R21. Its SRAM offsets lie inside them, at +24.2 to
++56.5 ps at SS and +7.5 to +31.4 ps at FF. Its own SRAM paths (``make
+sram-paths`` on the hand-off) allow less than the windows on the late side
+at both corners, with a latest offset of +126.6 to +217.3 ps at SS and
++52.1 to +65.4 ps at FF, and on the early side of ``u_bank1_high`` at SS,
+with an earliest offset of -8.1 ps against the window's -11 ps.
 
 14.10 Layout constraints
 ------------------------
@@ -1178,7 +1197,10 @@ sources ``constraints/func.sdc`` and changes three things:
   margin dropped alone, left setup at SS after routing at 20.7 and 17.3 ps
   against R12's 32.0 ps: the setup repair after the clock tree, which also
   weighs hold, took another course from its first pass. The margin
-  therefore stays at 20 ps in release 2.0.
+  therefore stays at 20 ps in release 2.0. On the hand-off of R21 the read
+  hold at FF leaves 27.8 to 32.8 ps without the SRAM's clock-to-output,
+  and the offsets lie 7.5 ps (``u_bank0_high``) to 30.4 ps after the early
+  sides of the windows.
 
 The ECO after routing repairs hold to 12 ps wherever the extracted block
 has less than 10 ps, the aim for the scan-enable pins, and hold repair keeps
@@ -1188,7 +1210,7 @@ combine's stage 3 inputs had cost those paths up to 48 ps once routed.
 14.11 Timing of the routed block
 --------------------------------
 
-The worst slack of each group on the routed block of R12, from the flow's
+The worst slack of each group on the routed block of R21, from the flow's
 own timing with extracted parasitics (``reports/10_eco.groups.rpt``), is
 given in the following table, in ps. The branch-metric groups count the
 paths from the branch-metric registers into the state registers of an
@@ -1198,33 +1220,34 @@ gives sign-off's figures.
 =================================  ========  ========  ========  ========
 Group                              Setup SS  Setup FF  Hold SS   Hold FF
 =================================  ========  ========  ========  ========
-Block                              +32.0     +398.0    +30.7     +12.0
-Forward ACS loop                   +119.0    +596.0    +58.2     +28.2
-Forward branch metrics             +108.7    +596.4    +111.5    +48.4
-Backward ACS loop                  +120.2    +596.1    +66.7     +33.3
-Backward branch metrics            +105.8    +555.2    +155.9    +72.2
-Scan enable pins                   n/a       n/a       +97.3     +40.8
+Block                              +3.7      +336.3    +29.8     +12.1
+Forward ACS loop                   +120.8    +592.1    +48.5     +25.0
+Forward branch metrics             +126.9    +599.9    +108.2    +47.4
+Backward ACS loop                  +133.5    +585.1    +58.6     +29.3
+Backward branch metrics            +75.5     +528.3    +106.1    +33.5
+Scan enable pins                   n/a       n/a       +132.4    +51.6
 =================================  ========  ========  ========  ========
 
 14.12 Sign-off of the routed block
 ----------------------------------
 
-``signoff run signoff/ifec64.toml`` signed off the routed block of R12 in
-modes ``func`` and ``shift`` at SS, TT and FF. Its main figures are given
-in the following table; run R12 gives the worst path of each group.
+``signoff run signoff/ifec64.toml`` signs off the routed block of R21 in
+modes ``func`` and ``shift`` at SS, TT and FF. Its main figures from run
+R22 are given in the following table, and run R22 gives the worst path of
+each group.
 
-=========================================  =========================================
-Item                                       Sign-off
-=========================================  =========================================
-Setup, func, SS / TT / FF                  +53.8 / +334.2 / +426.4 ps
-Hold, func, SS / TT / FF                   +30.4 / +18.3 / +11.6 ps
-Scan enable hold, shift, SS / FF           +107.7 / +50.8 ps
-Clock skew, port skew ``clk``, SS          35.9 ps, 18.5 ps
-Slew and load                              0 pins over
-Static IR drop, VDD / VSS                  1.47% / 1.30%
-Power, workload at TT                      65.03 mW
-Routing, DRC, LVS                          0 violations, 0 markers judged, pass
-=========================================  =========================================
+=========================================  ==================================================
+Item                                       Sign-off (R22)
+=========================================  ==================================================
+Setup, func, SS / TT / FF                  +13.7 / +303.6 / +368.7 ps
+Hold, func, SS / TT / FF                   +28.9 / +18.0 / +11.6 ps
+Scan enable hold, shift, SS / FF           +146.3 / +61.8 ps
+Clock skew, port skew ``clk``, SS          56.5 ps; 20.1 ps (func), 33.5 ps (shift)
+Slew and load                              0 pins over; worst 234.2 ps, 12.23 fF
+Static IR drop, VDD / VSS                  1.39% / 1.27%
+Power, workload at TT                      64.83 mW
+Routing, DRC, LVS                          0 violations, 0 markers, pass
+=========================================  ==================================================
 
 The first whole run failed on slew only: delay cells of the hold repair
 after global route drove the ``ce_in`` nets shared by two SRAMs beyond
@@ -1246,36 +1269,37 @@ FF. The hold floor covers the scan-enable pins, which the layout
 constraints of ``ifec64`` time from the clock tree on, this stage
 included.
 
-On the routed block of R12 the stage swapped 32,505 of 86,606 candidate
-cells (406 clock cells kept): 23,957 LVT to RVT, 6,359 SLVT to LVT and
-2,189 SLVT to RVT. Run R13 gives the Vt mix by region and class. The
-results are given in the following table, from sign-off (run R13), at SS
-for setup and FF for hold.
+On the routed block of R21 the stage swapped 27,778 of 82,984 candidate
+cells (360 clock cells kept): 19,390 LVT to RVT, 6,307 SLVT to LVT and
+2,081 SLVT to RVT. The stage's Vt report (``reports/13_leakage.vt.rpt``)
+gives the mix by region and class. The results are given in the following
+table, from sign-off (run R22) at SS for setup and FF for hold, with the
+Vt shares from ``make check-vt-mix`` (run R21).
 
-=========================================  ====================  ====================
-Item                                       Routed (R12)          Recovered (R13)
-=========================================  ====================  ====================
-SLVT / LVT / RVT share of cells            9.9 / 48.0 / 42.1%    0.0 / 27.8 / 72.2%
-Setup, func, SS                            +53.8 ps              +22.5 ps
-Hold, func, FF                             +11.6 ps              +12.1 ps
-Scan enable hold, shift, SS / FF           +107.7 / +50.8 ps     +106.3 / +51.2 ps
-Leakage at TT 25 C, cells / SRAMs          0.1231 / 0.5156 mW    0.0290 / 0.5156 mW
-Leakage at TT 25 C, total                  0.6387 mW             0.5446 mW
-Power, workload at TT                      65.03 mW              63.57 mW
-Static IR drop, worse rail                 1.47%                 1.42%
-=========================================  ====================  ====================
+=========================================  ============================  ============================
+Item                                       Routed                        Recovered
+=========================================  ============================  ============================
+SLVT / LVT / RVT share of cells (R21)      9.7 / 47.6 / 42.8%            0.1 / 32.6 / 67.3%
+Setup, func, SS                            +13.7 ps                      +10.5 ps
+Hold, func, FF                             +11.6 ps                      +12.3 ps
+Scan enable hold, shift, SS / FF           +146.3 / +61.8 ps             +146.2 / +61.7 ps
+Leakage at TT 25 C, cells / SRAMs          0.1227 / 0.5156 mW            0.0319 / 0.5156 mW
+Leakage at TT 25 C, total                  0.6383 mW                     0.5475 mW
+Power, workload at TT                      64.83 mW                      63.54 mW
+Static IR drop, worse rail                 1.39% (9.74 mV)               1.35% (9.42 mV)
+=========================================  ============================  ============================
 
-The recovery cuts the standard-cell leakage by 76%, and the block's by
-15%, since the four SRAMs hold 95% of the recovered block's leakage and
-their view is typical only.
+The recovery cuts the standard-cell leakage by 74%, and the
+block's by 14%, since the four SRAMs hold 94%
+of the recovered block's leakage and their view is typical only.
 
 15 Spare cells
 ==============
 
 From release 2.1 the layout of ``ifec`` carries groups of spare cells, so
 that a change of function can be made in metal only, as on a taped-out
-block. The first such layout, the spared base, is built from the frozen RTL
-and the same synthesized netlist as release 2.0 and keeps the old function.
+block. The spared base is built from the sources in ``rtl/`` and keeps the
+old function, in which CTRL resets to 1.
 Section 16 makes the change of release 2.1 on it. ``ifec64`` has no spare
 cells.
 
@@ -1334,11 +1358,11 @@ Register file   80.0 x 6.0 um         20 um  RVT      4
 Input strip     6.0 x 147.4 um        20 um  RVT      7
 Output strip    9.0 x 73.7 um         20 um  RVT      4
 SRAM channel    21.6 x 94.5 um        20 um  RVT      5
-Free area       outside the others    20 um  RVT      16
-Forward array   34.2 x 70.1 um        40 um  LVT      2
-Backward array  30.8 x 102.6 um       40 um  LVT      3
+Free area       outside the others    20 um  RVT      17
+Forward array   34.2 x 70.8 um        40 um  LVT      2
+Backward array  30.8 x 102.7 um       40 um  LVT      3
 Combine         92.4 x 42.6 um        40 um  RVT      2
-Total                                                 43
+Total                                                 44
 ==============  ====================  =====  =======  ======
 
 The register file, the strips and the SRAM channel hold the control, the
@@ -1349,8 +1373,8 @@ half its diagonal from the point. The strips and the register file are 6 to
 9 um wide, which gives 10.2 to 11.0 um, and the parts of the SRAM channel,
 21.6 x 18.9 um, give 14.4 um. Every register in these zones therefore lies
 within about 15 um of a group's point, around which the group's cells stand.
-The free area takes 6 points from its grid and 10 for its far registers,
-which bound its registers at 13 um from a point.
+The free area takes 6 points from its grid and 11 for its far registers,
+which bound its registers at 13 um from a point (run R21).
 
 The arrays and the combine are regular datapaths. A change inside an ACS
 unit or a max tree would repeat over 32 units or many bits, which a few
@@ -1361,16 +1385,16 @@ Their parts are 30.8 to 46.2 um on a side, and a register lies within about
 these three regions would take 28 groups in place of 7, and the block 54
 groups, 756 cells or 1.7% of its cells.
 
-The spared base holds 43 groups of 14 cells, 602 cells in all, 1.32% of the
-45,576 standard cells of ``6_spares`` without taps and 1.25% of the 48,065
-of the hand-off. At that share the spares add little leakage, since the
+The spared base holds 44 groups of 14 cells, 616 cells in all, 1.35% of the
+45,674 standard cells of ``6_spares`` without taps and 1.27% of the 48,330
+of the hand-off (run R21). At that share the spares add little leakage, since the
 standard cells hold about 2% of the block's leakage (0.0122 of 0.5278 mW,
-run R09); the 602 spares leak 0.14 uW (run R15). ``make check-spares``
-counts the spares by zone, master and flavour and gives the largest
-distance from any register to the nearest spare of each function, between
-cell centres. It fails over 16 um in the 20 um zones and over 32 um in the
-arrays and the combine. The spared base reads 14.2 and 24.7 um (run
-R15).
+run R09). The 616 spares leak 0.14 uW (run
+R22). ``make check-spares`` counts the spares by zone, master and flavour
+and gives the largest distance from any register to the nearest spare of
+each function, between cell centres. It fails over 16 um in the 20 um
+zones and over 32 um in the arrays and the combine. The spared base reads
+14.3 and 24.4 um (run R21).
 
 15.3 Flavour
 ------------
@@ -1390,7 +1414,7 @@ scan chains are stitched and the cells are legal, because the stitcher would
 otherwise try to chain the spare flip-flops. Global route and the clock
 trees start from the placed stage that the level's make settings name
 (``PLACED_STAGE``), ``6_spares`` for ``ifec`` and ``6_place`` for
-``ifec64``, so ``ifec64`` keeps its release 2.0 layout byte for byte. The
+``ifec64``, so the layout of ``ifec64`` does not depend on the spare stage. The
 rules that the spares keep through the later stages are given in the
 following table.
 
@@ -1460,8 +1484,12 @@ with the limits of ``ifec``. It proves the ECO netlist equal to the
 synthesized patched RTL and runs the patched testbench. The ECO database is
 the hand-off of ``ifec`` in release 2.1. Its views (GDS, LEF, Liberty,
 netlist, SPEF, SDC) are written from it, and its LEF must equal the spared
-base's. Run R16 (``runs/R16_metal_eco.rst``) gives the edits, the spare that
-was used, the layers changed and the DRC windows judged.
+base's.
+
+On the spared base of run R21 the ECO takes ``spare_g03_and2``, at
+(125.118, 146.070) um and 5.0 um from ``u_regs.ctrl_enable``, and reroutes
+four nets on M1 to M4 and the vias V1 to V3, with no router violation.
+Run R21 (``runs/R21_counter_reset_layouts.rst``) gives the edits.
 
 17 Fast grade ifec_fast
 =======================
@@ -1500,9 +1528,9 @@ every flat instance name starts with ``u_ifec.`` and the hand-off cell has
 its own name. Its function is that of release 2.1's ``ifec``, in which
 CTRL.ENABLE resets to 0. The fast grade is a new base and takes that change
 in its netlist, so make builds it from the patched copy of the sources, the
-frozen RTL, testbench and models with the patches of ``eco/`` applied
-(``make DESIGN=ifec_fast eco-src``, section 16). The frozen sources of
-``ifec`` and ``ifec64`` stay as they are. The main figures are given in the
+RTL, testbench and models with the patches of ``eco/`` applied (``make
+DESIGN=ifec_fast eco-src``, section 16). The sources of ``ifec`` and
+``ifec64`` stay as they are. The main figures are given in the
 following table.
 
 ======================================  ==================================================
@@ -1720,35 +1748,33 @@ keeps the flavour of every spare.
 17.9 Power, IR drop and leakage
 -------------------------------
 
-The workload power rises with the clock. The static drop of ``ifec`` was
-1.56%, so about 1.8% is expected, within the limit of 3% (section 9.4).
-SLVT cells leak about ten times as much as LVT cells. At TT an SLVT NAND2x1
-leaks 4,269 pW, an LVT one 426 pW and an RVT one 45.6 pW, and an SLVT
-SDFHx1 leaks 13,207 pW. A slice of the fast grade is therefore expected to
-leak more than one of ``ifec``, and a lane of 56 slices about as much as a
-lane of 64 slices of ``ifec``. The estimates and the measured figures of the
-fast grade before its leakage recovery (run R18) and after it (run R19, the
-hand-off) are given in the following table, beside the figures of the
-spared base of ``ifec`` (run R15).
+The workload power rises with the clock, and the limit on the static drop
+is 3% (section 9.4). SLVT cells leak about ten times as much as LVT cells.
+At TT an SLVT NAND2x1 leaks 4,269 pW, an LVT one 426 pW and an RVT one
+45.6 pW, and an SLVT SDFHx1 leaks 13,207 pW. The figures of the fast grade
+before its leakage recovery (``11_final``) and after it (``13_leakage``,
+the hand-off) are given in the following table, beside those of the
+hand-off of ``ifec`` (``16_metal_eco``), all from sign-off in run R22.
 
-============================  ============  ============  ============  ============
-Item                          ``ifec``      Fast,         Fast, R18     Fast, R19
-                              (R15)         estimate
-============================  ============  ============  ============  ============
-Workload power a slice, TT    40.75 mW      46.6 mW       46.22 mW      45.57 mW
-Static IR drop                1.56%         1.8%          1.40%         1.39%
-Leakage a slice, TT 25 C      0.528 mW      0.60 mW       0.6425 mW     0.5686 mW
-Of which the four SRAMs       0.516 mW      n/a           0.5156 mW     0.5156 mW
-Leakage a lane, TT 25 C       33.8 mW,      33.6 mW,      36.0 mW,      31.8 mW,
-                              64 slices     56 slices     56 slices     56 slices
-============================  ============  ============  ============  ============
+============================  ==============================  ==============================  ==============================
+Item                          ``ifec``, hand-off              Fast, routed                    Fast, hand-off
+============================  ==============================  ==============================  ==============================
+Workload power a slice, TT    40.61 mW                        46.26 mW                        45.63 mW
+Static IR drop                1.84% (12.9 mV)                 1.30% (9.10 mV)                 1.30% (9.09 mV)
+Leakage a slice, TT 25 C      0.5272 mW                       0.6433 mW                       0.5689 mW
+Of which the four SRAMs       0.5156 mW                       0.5156 mW                       0.5156 mW
+Leakage a lane, TT 25 C       33.74 mW,                       36.02 mW,                       31.86 mW,
+                              64 slices                       56 slices                       56 slices
+============================  ==============================  ==============================  ==============================
 
 The recovery swaps cells to higher threshold flavours on the routed block
 down to 20 ps of setup slack at SS and 10 ps of hold at FF in the stage's
-own timing, and leaves the clock, hold and spare cells as they are. It
-takes the SLVT share from 21.1% to 6.3% of the cells, and the SLVT cells'
-leakage from 0.1136 to 0.0342 mW. A lane of 56 fast slices then leaks
-2.0 mW less than a lane of 64 slices of ``ifec``.
+own timing, and leaves the clock, hold and spare cells as they are. On the
+layout of R21 it takes the SLVT share from 21.3% to 5.8% of the cells, and
+the SLVT cells' leakage from 0.1146 mW to
+0.0332 mW (sign-off's power reports, summed by flavour). A lane of 56 fast slices then leaks
+31.86 mW, 1.88 mW less than a lane of 64 slices of
+``ifec`` (33.74 mW).
 
 17.10 SRAM clock offset windows
 -------------------------------
@@ -1759,23 +1785,32 @@ Their windows come from the SRAM paths by the method of section 10, with
 the fast grade's own constraints, on the hand-off database (``13_leakage``
 with its extracted parasitics, run R19), and
 ``flow/ifec_fast/sram_windows.tcl`` holds them, written by ``make
-DESIGN=ifec_fast sram-windows``. The measured figures and the windows are
-given in the following table, in ps.
-
-==========================  ======  ======  ========  =======  ========  =======  ==============
-SRAM (``u_ifec.u_store.``)  Corner  Offset  Wr setup  Wr hold  Rd setup  Rd hold  Window
-==========================  ======  ======  ========  =======  ========  =======  ==============
-``u_bank0_high.u_macro``    SS      -9.3    522.2     155.4    154.3     191.1    -54 to +145
-``u_bank0_low.u_macro``     SS      -10.3   498.9     155.3    143.1     192.6    -56 to +132
-``u_bank1_high.u_macro``    SS      -14.7   535.7     156.9    161.0     185.4    -54 to +142
-``u_bank1_low.u_macro``     SS      -13.9   518.5     151.4    147.2     207.2    -75 to +133
-``u_bank0_high.u_macro``    FF      -11.5   765.5     42.6     402.4     155.5    -21 to +31
-``u_bank0_low.u_macro``     FF      -7.0    756.6     46.6     383.3     167.6    -28 to +39
-``u_bank1_high.u_macro``    FF      -16.8   759.2     47.2     408.3     150.6    -21 to +30
-``u_bank1_low.u_macro``     FF      -10.2   757.8     46.3     386.2     172.2    -36 to +36
-==========================  ======  ======  ========  =======  ========  =======  ==============
-
-These slacks come from the project's own report with the flow's
-extraction, and differ from sign-off's by a few ps (sign-off reads the
-worst read setup at +150.3 ps). The windows of run R18 had been derived
+DESIGN=ifec_fast sram-windows``. The windows of run R18 had been derived
 with the constraints of ``ifec`` and were replaced.
+
+The windows were not derived again for the layout of run R21. The offsets
+and slacks of its hand-off (``13_leakage`` with its extracted parasitics,
+``make DESIGN=ifec_fast sram-paths``) are given in the following table
+beside the windows, in ps. Every offset lies inside its window.
+
+==========================  ======  ======  ========  =======  ========  =======  ==============
+SRAM (``u_ifec.u_store.``)  Corner  Offset  Wr setup  Wr hold  Rd setup  Rd hold  Window (R19)
+==========================  ======  ======  ========  =======  ========  =======  ==============
+``u_bank0_high.u_macro``    SS      -0.5    513.8     172.7    128.8     203.4    -54 to +145
+``u_bank0_low.u_macro``     SS      +0.4    528.3     156.8    101.7     204.2    -56 to +132
+``u_bank1_high.u_macro``    SS      -7.3    545.1     156.7    140.4     196.2    -54 to +142
+``u_bank1_low.u_macro``     SS      +0.7    529.9     154.3    100.6     212.2    -75 to +133
+``u_bank0_high.u_macro``    FF      +0.3    762.3     52.1     390.1     174.6    -21 to +31
+``u_bank0_low.u_macro``     FF      -3.1    766.1     44.1     375.5     170.0    -28 to +39
+``u_bank1_high.u_macro``    FF      -9.4    766.7     48.1     408.1     160.8    -21 to +30
+``u_bank1_low.u_macro``     FF      -2.6    765.3     47.7     369.7     174.2    -36 to +36
+==========================  ======  ======  ========  =======  ========  =======  ==============
+
+The paths of R21 allow less than some sides of the windows. At SS they
+allow a latest offset of +101.3 to +133.1 ps, below every late side, and
+an earliest offset of -65.4 ps at ``u_bank1_low`` against its window's
+-75 ps. At FF the earliest offsets of ``u_bank0_low`` and ``u_bank1_low``
+are -27.0 and -30.8 ps against -28 and -36 ps. These slacks come from the
+project's own report with the flow's extraction. Sign-off of run R22 reads
+the worst read setup at +100.4 ps at SS and the worst read hold at +159.3 ps at
+FF (``make worst-paths``).
